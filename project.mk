@@ -25,9 +25,15 @@ ci: function ci-place early
 signoff-run: $(MACRO_VIEWS)
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES)
 
+# Every stage to GDS, the layout picture, the sign-off command and every own
+# check; each part runs even when an earlier one fails, and the target fails
+# if any of them did.
 signoff: final
-	-$(MAKE) --no-print-directory signoff-run
-	$(MAKE) --no-print-directory checks
+	status=0; \
+	$(MAKE) --no-print-directory picture || status=1; \
+	$(MAKE) --no-print-directory signoff-run || status=1; \
+	$(MAKE) --no-print-directory -k checks || status=1; \
+	exit $$status
 
 # Picture of a database before its GDS exists (global route by default)
 PICTURE_DB ?= $(FLOW_RESULTS)/5_1_grt.odb
