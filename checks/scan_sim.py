@@ -49,6 +49,28 @@ def from_port(connectivity, bit, port):
     return False
 
 
+def shift_enable(connectivity, bit):
+    """True if bit is scan_mode, or scan_mode AND scan_en, through buffers."""
+    if from_port(connectivity, bit, "scan_mode"):
+        return True
+    module = connectivity.module
+    for _ in range(64):
+        bit = connectivity.resolve(bit)
+        driver = connectivity.drivers.get(bit)
+        if driver is None or driver[0] != "cell":
+            return False
+        cell, _, connections = module.instances[driver[1]]
+        if AND_GATE.match(kit_name(cell)):
+            inputs = [connections[p][0] for p in ("A", "B") if p in connections]
+            return len(inputs) == 2 and (
+                (from_port(connectivity, inputs[0], "scan_mode") and from_port(connectivity, inputs[1], "scan_en"))
+                or (from_port(connectivity, inputs[0], "scan_en") and from_port(connectivity, inputs[1], "scan_mode")))
+        if not BUFFER.match(kit_name(cell)):
+            return False
+        bit = connections["A"][0]
+    return False
+
+
 def trace(connectivity, chain, output_bit, input_bit):
     """Walk back from scan_out[i] to scan_in[i] through the shift path."""
     module = connectivity.module
@@ -87,9 +109,9 @@ def trace(connectivity, chain, output_bit, input_bit):
             bit = connections["A"][0]
         elif AND_GATE.match(model):
             a, b = connections["A"][0], connections["B"][0]
-            if from_port(connectivity, a, "scan_mode"):
+            if shift_enable(connectivity, a):
                 bit = b
-            elif from_port(connectivity, b, "scan_mode"):
+            elif shift_enable(connectivity, b):
                 bit = a
             else:
                 chain.problem = "%s (%s) is not gated by scan_mode" % (name, cell)

@@ -45,7 +45,7 @@ Port                        Dir  Clock       Function
 ``scan_en``                 in   ``scan_clk`` shift enable
 ``scan_mode``               in   static    test mode
 ``scan_in[15:0]``           in   ``scan_clk`` scan chain inputs
-``scan_out[15:0]``          out  ``scan_clk`` scan chain outputs, low when ``scan_mode`` is low
+``scan_out[15:0]``          out  ``scan_clk`` scan chain outputs, low unless ``scan_mode`` and ``scan_en`` are high
 ==========================  ===  ==========  =================================================
 
 Fabric side
@@ -105,8 +105,9 @@ credit that the block grants for upstream slots.
 Test modes
 ----------
 
-With ``scan_mode`` low, ``scan_out`` is low whatever ``scan_in`` does. With
-``scan_mode`` high, each scan chain runs from ``scan_in[i]`` to
+``scan_out`` is low unless ``scan_mode`` and ``scan_en`` are both high
+(``shift``), whatever ``scan_in`` does, so it is constant in ``func`` and in
+``capture``. With both high, each scan chain runs from ``scan_in[i]`` to
 ``scan_out[i]``. In the RTL the chains have no flops yet, so ``scan_out``
 equals ``scan_in`` there, and the scan flops are added by the flow.
 

@@ -442,6 +442,12 @@ changes ``scan_en`` only while ``scan_clk`` is low and the gate is shut,
 so the muxes switch between quiet inputs. The counter flops stay off the
 scan chains, because shifting them would fire capture pulses.
 
+Scan outputs (``u_scan_out``). Each ``scan_out[i]`` is an AND of its
+chain's end with ``scan_mode`` and ``scan_en``, so the outputs move only
+in ``shift``. In ``capture`` the chain ends run on the capture pulses,
+which the tester never strobes at ``scan_out``; with the outputs constant
+there, no path runs from a capture clock to ``scan_out``.
+
 Unit boundaries
 ---------------
 

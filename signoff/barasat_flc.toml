@@ -83,9 +83,3 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after synthesis and stitched into 16 chains after placement, and every functional clock gate's test enable is tied to scan_en"
 
-[[crossing]]
-scheme = "other"
-modes = ["capture"]
-from = ["u_counters_lk.count", "u_ds_fabric.u_ds_crc68_gen.stage1_body[298]", "u_ds_fabric.u_ds_msg_queue.row0[28]", "u_ds_fabric.u_ds_msg_queue.staging[20]", "u_ds_fabric.u_ds_repack.slot_data", "u_ds_fabric.u_ds_rx.beat_data[229]", "u_link.u_ds_link_tx.phy_tx_data[243]", "u_reg_bridge_fl.bank_write_data[28]", "u_reg_bridge_lk.bank_address[3]", "u_reset_sync_fl.restart"]
-to = ["scan_out"]
-reason = "chain ends seen at scan_out; the tester reads scan_out only in shift mode, where every flop runs on scan_clk, never after the capture pulses"
