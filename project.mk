@@ -22,8 +22,12 @@ early: $(MACRO_VIEWS)
 ci: function ci-place early
 
 # Full sign-off of the routed design, then the project's own checks
+# SIGNOFF_ARGS=--record writes runs/signoff.csv, which the record check
+# compares later runs with; commit it after a change that moves the figures.
+SIGNOFF_ARGS ?=
+
 signoff-run: $(MACRO_VIEWS)
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES)
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS)
 
 # Every stage to GDS, the layout picture, the sign-off command and every own
 # check; each part runs even when an earlier one fails, and the target fails

@@ -30,6 +30,15 @@ libraries() {
     echo "$list $macro_views"
 }
 
+# Sign-off names its parasitics by the kit's corner: SS for slow, FF for fast
+signoff_corner() {
+    case $1 in
+        slow) echo SS ;;
+        fast) echo FF ;;
+        *) echo "$1" ;;
+    esac
+}
+
 # Parasitics of one corner: sign-off's, then an explicit file, then our own extraction
 spef_for() {
     local corner=$1
@@ -37,8 +46,8 @@ spef_for() {
         echo placement
     elif [ "${CLOCK_SPEF:-}" = none ]; then
         echo none
-    elif [ -n "${CLOCK_SPEF_DIR:-}" ] && [ -f "$CLOCK_SPEF_DIR/$corner.spef" ]; then
-        echo "$CLOCK_SPEF_DIR/$corner.spef"
+    elif [ -n "${CLOCK_SPEF_DIR:-}" ] && [ -f "$CLOCK_SPEF_DIR/$(signoff_corner "$corner").spef" ]; then
+        echo "$CLOCK_SPEF_DIR/$(signoff_corner "$corner").spef"
     elif [ -n "${CLOCK_SPEF:-}" ] && [ -f "$CLOCK_SPEF" ]; then
         echo "$CLOCK_SPEF"
     else

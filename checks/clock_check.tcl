@@ -146,8 +146,36 @@ foreach clock [dict keys $period_of] {
       set low $low_here
     }
   }
-  if {$missing > 0} {
-    lappend failures "$mode $corner $clock: $missing register clock pins have no clock arrival"
+  # In shift the SDC holds scan_en, and so every functional clock gate's test
+  # enable, at 1, and OpenSTA passes no clock edge through an ASAP7 gate held
+  # open. Those registers have no arrival here; shift has no skew or
+  # insertion target, and sign-off's clocks check times them. Any other
+  # register without an arrival fails.
+  set gated_open 0
+  if {$mode eq "shift" && $missing > 0} {
+    foreach pin $registers {
+      if {[property $pin arrival_max_rise] eq ""} {
+        set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+        set through_gate 0
+        for {set depth 0} {$depth < 32 && [llength $driver] == 1} {incr depth} {
+          set cell [get_cells -of_objects $driver]
+          if {[string match ICG* [get_property $cell ref_name]]} {
+            set through_gate 1
+            break
+          }
+          set input [get_pins -quiet -of_objects $cell -filter "direction == input"]
+          if {[llength $input] != 1} {
+            break
+          }
+          set driver [get_pins -quiet -of_objects [get_nets -of_objects $input] -filter "direction == output"]
+        }
+        incr gated_open $through_gate
+      }
+    }
+    puts "note: $mode $corner $clock: $gated_open register clock pins behind clock gates held open by scan_en have no arrival in OpenSTA, and are left to sign-off's clocks check"
+  }
+  if {$missing > $gated_open} {
+    lappend failures "$mode $corner $clock: [expr {$missing - $gated_open}] register clock pins have no clock arrival"
   }
 
   # Insertion from the clock controller output
