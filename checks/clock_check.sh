@@ -106,6 +106,12 @@ for corner in $corners; do
         done
     done
 done
+for corner in $corners; do
+    for mode in $modes; do
+        log=$CLOCK_WORK/$mode.$corner.log
+        [ -f "$log" ] && grep "^note:" "$log"
+    done
+done
 echo "Limits: skew ${CLOCK_SKEW_LIMIT:-80} ps, controller to registers ${CLOCK_CONTROLLER_INSERTION_LIMIT:-350} ps, port to registers ${CLOCK_PORT_INSERTION_LIMIT:-420} ps, capture pulses ${CLOCK_PULSE_LIMIT:-450} ps, clock slew the SDC's -clock_path limit."
 for corner in $corners; do
     for mode in $modes; do

@@ -19,6 +19,18 @@ model are built from. What is seen at the ports and registers is given in
 the interface specification (*Barasat-FLC interface*), which a testbench
 can be written from alone.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit 8fb51ca (``rtl/`` as of that commit). The last
+change before the freeze gated ``scan_out`` with ``scan_en`` as well as
+``scan_mode``, which the capture-mode crossings of the first full sign-off
+run (R04) called for. From here on an RTL change needs a reason from a
+report, a review finding or a failing test, named in its commit message.
+At the freeze the bench covers 100% of the RTL's lines and branches and
+catches every mutant that sign-off plants (coverage and mutants, run R04),
+and CI keeps both checks.
+
 Slots and messages
 ------------------
 
@@ -504,19 +516,24 @@ The outline follows from the synthesized area at 56% starting
 utilization. Synthesis gives about 8,000 um2 of standard cells and
 7,660 um2 of SRAM (seventeen 128x64 register files of 8.36 x 33.6 um, four
 256x64 SRAMs of 16.72 x 42 um and one 64x64 register file of
-8.36 x 28 um). At 56% that asks for a core of about 29,800 um2. With a
-1.6:1 die and margins of 2.16 um on the west and east and 3.456 um on the
-south and north (whole rows and track pitches), we get:
+8.36 x 28 um). At 56% that asks for a core of about 29,800 um2. The flow
+sets it with a 0.625 aspect ratio (1.6:1) and margins of 2.16 um on the
+south and north and 3.456 um on the west and east, rounded to whole rows
+and track pitches. The outline, as sign-off measures it on the routed
+design (run R04), is:
 
 ==========  =======================  ==========
 Outline     Size                     Area
 ==========  =======================  ==========
-Die         225.4 x 140.9 um         31,759 um2
-Core        221.1 x 134.7 um         29,783 um2
+Die         225.36 x 140.85 um       31,743 um2
+Core        218.43 x 136.35 um       29,783 um2
 ==========  =======================  ==========
 
-We place at 56.3% of the core at floorplan and 57.0% after placement,
-since placement adds buffers.
+This is the outline that joins the limits as the goal on
+``die_area_um2`` at RTL freeze. Placement starts at 56.3% of the core at
+floorplan and reaches 57.0% after placement, since placement adds buffers;
+the routed design of R04, with the clock trees and hold buffers, fills
+60.4% of the core.
 
 The core is cut into three bands that follow the clocks. The middle band
 holds the two-clock SRAMs and is 36.18 um tall, which is one upright

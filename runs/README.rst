@@ -48,3 +48,13 @@ of the fast and slow corners. Each run has its record beside this file.
      - 
      - 
      - r03_clock_trees.rst
+   * - R04
+     - 5d08b9f (flow), 85ee9e0 (sign-off)
+     - routed, GDS, full sign-off: FAIL
+     - -128.7 (func and capture SS)
+     - -12,480
+     - -56.6 (func FF); -313 (shift SS)
+     - 0
+     - 0 (69 windows)
+     - 10,004 cells, 7,818 SRAM; 60.4% of 29,783 core
+     - r04_first_signoff.rst
