@@ -112,7 +112,7 @@ for corner in $corners; do
         [ -f "$log" ] && grep "^note:" "$log"
     done
 done
-echo "Limits: skew ${CLOCK_SKEW_LIMIT:-80} ps, controller to registers ${CLOCK_CONTROLLER_INSERTION_LIMIT:-350} ps, port to registers ${CLOCK_PORT_INSERTION_LIMIT:-420} ps, capture pulses ${CLOCK_PULSE_LIMIT:-450} ps, clock slew the SDC's -clock_path limit."
+echo "Limits: skew ${CLOCK_SKEW_LIMIT:-80} ps, controller to registers ${CLOCK_CONTROLLER_INSERTION_LIMIT:-350} ps, port to registers ${CLOCK_PORT_INSERTION_LIMIT:-420} ps, pulse widths ${CLOCK_PULSE_LIMIT:-450} ps (func and capture), clock slew the SDC's -clock_path limit."
 for corner in $corners; do
     for mode in $modes; do
         result=$CLOCK_WORK/$mode.$corner.tsv

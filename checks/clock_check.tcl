@@ -137,8 +137,12 @@ foreach clock [dict keys $period_of] {
       set earliest $rise_late
       set earliest_pin [name_of $pin]
     }
-    set high_here [expr {$fall_early - $rise_late}]
-    set low_here [expr {$period + $rise_early - $fall_late}]
+    # Both edges of a pulse take the same path to the pin, so, as in the
+    # timer's own pulse-width check, the path's derate counts once: both
+    # edges late or both early, whichever leaves the narrower pulse. Only
+    # the edges' rise and fall difference narrows it.
+    set high_here [expr {min($fall_late - $rise_late, $fall_early - $rise_early)}]
+    set low_here [expr {$period + min($rise_late - $fall_late, $rise_early - $fall_early)}]
     if {$high eq "" || $high_here < $high} {
       set high $high_here
     }
@@ -239,9 +243,11 @@ foreach clock [dict keys $period_of] {
       lappend failures [format "%s %s %s: %.1f ps from the port to %s, over %s" \
         $mode $corner $clock $latest $latest_pin $port_limit]
     }
-    if {$mode eq "capture" && ($high < $pulse_limit || $low < $pulse_limit)} {
+    # The SDC sets the 450 ps minimum on clk_fl and clk_lk in every mode;
+    # in capture it is the width of the controllers' pulses.
+    if {$mode in {func capture} && ($high < $pulse_limit || $low < $pulse_limit)} {
       lappend verdict pulse
-      lappend failures [format "%s %s %s: capture pulse %.1f ps high, %.1f ps low, under %s" \
+      lappend failures [format "%s %s %s: pulse %.1f ps high, %.1f ps low, under %s" \
         $mode $corner $clock $high $low $pulse_limit]
     }
   }

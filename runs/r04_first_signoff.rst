@@ -64,6 +64,16 @@ Every failing class, its cause and what the next run does about it
 ``clocks``, clock slew at TT: 73.1 ps at one flop (``ds_repack.slot_data[1][349]``) against 60 ps
    One leaf pin; not yet addressed.
 
+Clock targets that sign-off does not judge (``make clock-check``, below)
+   Skew within ``clk_fl`` 109.7 ps against 80 (one clock gate's branch in
+   ``ds_msg_queue``'s staging registers, 256 flops over 138 x 48 um; fix in
+   commit 85ee9e0: clock gates split by location before the tree);
+   ``clk_fl`` insertion 365.5 ps from the controller against 350 and
+   484 ps from the port against 420 in func, 598 ps in capture;
+   ``clk_lk`` 544 ps from the port in capture. In capture the clock passes
+   the controller's gate and both muxes: 233 ps from the port to the
+   controller output on ``clk_fl``, against the plan's 80 to 100 ps.
+
 ``constrained``, capture: ``scan_in`` to the first flop of each fabric and link chain unbounded (15 endpoints)
    The capture-mode false path from ``scan_in`` overrode the
    ``set_max_delay`` on ``scan_clk`` crossings. Fix: the false path is
@@ -95,6 +105,16 @@ SRAMs, 67,003 placed cells, 652.6 mm of wire.
 
 Clock check (``make clock-check``, own script, sign-off's SS and FF parasitics)
 ----------------------------------------------------------------------------------
+
+The check was corrected during this run's review in two ways. It had read
+the flow's own extraction instead of sign-off's parasitics, whose files
+are named by the kit's corners (SS, FF). And it took a pulse's opening
+edge late and its closing edge early, so the path's 5% derate counted
+twice: that gave capture pulses of 418 ps high and 374 ps low on
+``clk_fl`` at SS. The timer's own pulse-width check, and sign-off's, count
+the derate once for both edges of a pulse, since they take the same path;
+so does the check now, and it judges the 450 ps minimum in func as well as
+in capture, as the SDC sets it in both. Its output on this database:
 
 .. literalinclude:: r04_clock_check.txt
    :language: none
