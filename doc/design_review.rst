@@ -91,7 +91,8 @@ Plan findings
      - high
      - Power is read from run-time copies of the macro Liberty files without
        power groups.
-     - signoff power (macros near 42 mW)
+     - sign-off ``power`` and ``ir`` (run R04: macros 42.2 of 84.3 mW, drop
+       2.11%)
    * - R11
      - The north-west quadrant was overfull.
      - medium
@@ -107,7 +108,8 @@ Plan findings
      - medium
      - The tree is budgeted at 300 ps below the controller and built from
        LVT clock cells, and duty-cycle distortion is measured.
-     - make clock-check, pulse-width slack in ``capture``
+     - make clock-check (insertion from the controller and the port, pulse
+       widths in ``func`` and ``capture``; run R04)
    * - S1
      - Cancel and rollback missed slots already in the downstream message
        queue when the link was loaded.
