@@ -58,7 +58,7 @@ final: route
 
 # Repair of the routed design in a flow variant of its own, whose final
 # report and GDS steps then run as usual. The result is copied back beside
-# the source as 6_eco.odb and 6_eco.gds.
+# the source as 6_eco.odb, .gds, .v, .spef and .sdc.
 ECO_SPEF_DIR ?= $(PROJECT_DIR)/build/signoff/barasat_flc/parasitics
 ECO_VARIANT := $(FLOW_VARIANT)_eco
 ECO_RESULTS := $(FLOW_WORK)/results/asap7/barasat_flc/$(ECO_VARIANT)
@@ -70,8 +70,7 @@ eco:
 	ECO_SOURCE_DIR=$(FLOW_RESULTS) ECO_SPEF_DIR=$(ECO_SPEF_DIR) \
 	  $(ORFS_ECO) run RUN_SCRIPT=$(PROJECT_DIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_eco
 	$(ORFS_ECO) do-6_report do-gds
-	cp $(ECO_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_eco.odb
-	cp $(ECO_RESULTS)/6_final.gds $(FLOW_RESULTS)/6_eco.gds
+	for kind in odb gds v spef sdc; do cp $(ECO_RESULTS)/6_final.$$kind $(FLOW_RESULTS)/6_eco.$$kind; done
 
 # Picture of the final layout
 PICTURE_GDS ?= $(FLOW_RESULTS)/6_final.gds

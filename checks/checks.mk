@@ -14,17 +14,19 @@ KIT_MODELS := $(wildcard $(KIT_VERILOG)/asap7sc7p5t_*_RVT_*.v)
 MACRO_MODELS := $(wildcard $(PROJECT_DIR)/model/macros/*.sv)
 CHECKS_OPENROAD = openroad -exit -no_init -threads $(NUM_CORES)
 
-# Netlists and databases, the newest the flow has written
+# Netlists and databases, the newest the flow has written. STAGE=eco takes
+# the routed design after the ECO stage (6_eco.*) instead of the flow's.
+STAGE ?= final
 SYNTH_NETLIST ?= $(firstword $(wildcard $(FLOW_RESULTS)/1_synth.v $(FLOW_RESULTS)/1_2_yosys.v))
 OCC_NETLIST ?= $(SYNTH_NETLIST)
-SCAN_NETLIST ?= $(firstword $(wildcard $(FLOW_RESULTS)/6_final.v) $(SYNTH_NETLIST))
+SCAN_NETLIST ?= $(firstword $(wildcard $(FLOW_RESULTS)/6_$(STAGE).v) $(SYNTH_NETLIST))
 XCHECK_NETLIST ?= $(SYNTH_NETLIST)
-VT_DESIGN ?= $(firstword $(wildcard $(addprefix $(FLOW_RESULTS)/,6_final.odb 5_route.odb 4_cts.odb 3_place.odb)) $(SYNTH_NETLIST))
+VT_DESIGN ?= $(firstword $(wildcard $(addprefix $(FLOW_RESULTS)/,6_$(STAGE).odb 5_route.odb 4_cts.odb 3_place.odb)) $(SYNTH_NETLIST))
 VT_FLOORPLAN_DB ?= $(FLOW_RESULTS)/2_floorplan.odb
 VT_PLACED_DB ?= $(FLOW_RESULTS)/3_place.odb
-CLOCK_DB ?= $(FLOW_RESULTS)/6_final.odb
-CLOCK_SPEF_DIR ?= $(PROJECT_DIR)/build/signoff/barasat_flc/parasitics
-CLOCK_SPEF ?= $(wildcard $(FLOW_RESULTS)/6_final.spef)
+CLOCK_DB ?= $(FLOW_RESULTS)/6_$(STAGE).odb
+CLOCK_SPEF_DIR ?= $(PROJECT_DIR)/build/signoff/$(if $(filter eco,$(STAGE)),barasat_flc_eco,barasat_flc)/parasitics
+CLOCK_SPEF ?= $(wildcard $(FLOW_RESULTS)/6_$(STAGE).spef)
 
 .PHONY: checks checks-cases occ-sim xcheck xcheck-rtl xcheck-netlist scan-sim scan-example vt-share clock-check \
 	occ-sim-case xcheck-case scan-sim-case vt-share-case clock-check-case

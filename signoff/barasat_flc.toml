@@ -3,10 +3,15 @@ include = ["signoff/barasat_flc.limits.toml", "signoff/barasat_flc.bumps.toml"]
 design = "design.json"
 patience = 4
 
+# stage = "eco" judges the routed design after the ECO stage (make eco),
+# which writes 6_eco.odb and 6_eco.gds beside the flow's 6_final ones.
+[vars]
+stage = "final"
+
 [files]
 synth = "build/flow/results/asap7/barasat_flc/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/barasat_flc/base/6_final.odb"
-gds = "build/flow/results/asap7/barasat_flc/base/6_final.gds"
+odb = "build/flow/results/asap7/barasat_flc/base/6_$stage.odb"
+gds = "build/flow/results/asap7/barasat_flc/base/6_$stage.gds"
 
 [[mode]]
 name = "func"
