@@ -27,9 +27,9 @@ change before the freeze gated ``scan_out`` with ``scan_en`` as well as
 ``scan_mode``, which the capture-mode crossings of the first full sign-off
 run (R04) called for. From here on an RTL change needs a reason from a
 report, a review finding or a failing test, named in its commit message.
-At the freeze the bench covers 100% of the RTL's lines and branches and
-catches every mutant that sign-off plants (coverage and mutants, run R04),
-and CI keeps both checks.
+On the frozen RTL the bench covers 100% of its lines and branches and
+catches every mutant that sign-off plants (coverage and mutants of run
+R05), and CI keeps both checks.
 
 Slots and messages
 ------------------
@@ -520,20 +520,22 @@ utilization. Synthesis gives about 8,000 um2 of standard cells and
 sets it with a 0.625 aspect ratio (1.6:1) and margins of 2.16 um on the
 south and north and 3.456 um on the west and east, rounded to whole rows
 and track pitches. The outline, as sign-off measures it on the routed
-design (run R04), is:
+design of the frozen RTL (run R05, ``make signoff``), is:
 
 ==========  =======================  ==========
 Outline     Size                     Area
 ==========  =======================  ==========
-Die         225.36 x 140.85 um       31,743 um2
+Die         225.39 x 140.87 um       31,750 um2
 Core        218.43 x 136.35 um       29,783 um2
 ==========  =======================  ==========
+
+(R04, before the freeze, measured a die of 225.36 x 140.85 um.)
 
 This is the outline that joins the limits as the goal on
 ``die_area_um2`` at RTL freeze. Placement starts at 56.3% of the core at
 floorplan and reaches 57.0% after placement, since placement adds buffers;
-the routed design of R04, with the clock trees and hold buffers, fills
-60.4% of the core.
+the routed design of R05, with the clock trees and hold buffers, fills
+61.6% of the core.
 
 The core is cut into three bands that follow the clocks. The middle band
 holds the two-clock SRAMs and is 36.18 um tall, which is one upright

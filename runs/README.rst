@@ -58,3 +58,13 @@ of the fast and slow corners. Each run has its record beside this file.
      - 0 (69 windows)
      - 10,004 cells, 7,818 SRAM; 60.4% of 29,783 core
      - r04_first_signoff.rst
+   * - R05
+     - 3c3b60f (stages), 6170aa6 (sign-off, checks)
+     - ``make signoff`` from a clean checkout: FAIL
+     - -62.3 (func and capture SS)
+     - -3,407
+     - func: met at SS, TT, FF; -219 (shift SS)
+     - 0
+     - 0 (69 windows)
+     - 10,360 cells, 7,818 SRAM
+     - r05_make_signoff.rst
