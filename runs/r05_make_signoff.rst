@@ -66,7 +66,19 @@ exist yet. The tool's lines:
 .. literalinclude:: r05_signoff.txt
    :language: none
 
-Each miss stands in ``signoff/pending`` with its figure and cause.
+Each miss stands in ``signoff/pending`` with its figure and cause. With
+those rows committed (72aeaa2), sign-off ran once more on the same
+database with ``--record`` (``signoff run signoff/barasat_flc.toml -j 4
+--record``, 42 minutes), which wrote ``runs/signoff.csv``; its verdict:
+
+.. code-block:: none
+
+   OPEN  electrical   10 of 19 items passed, 672 s
+   OPEN  slack        43 of 54 items passed, 674 s
+   OPEN  rtl          4 of 6 items passed, 2099 s
+   OPEN  clocks       24 of 27 items passed, 2462 s
+   N/A   record       18 figures were written to runs/signoff.csv, not compared
+   SIGNOFF OPEN barasat_flc (not signed off): 23 passed; open: rtl, slack, clocks, electrical; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
 
 Own checks (``make checks``, run by ``make signoff``)
 -----------------------------------------------------
