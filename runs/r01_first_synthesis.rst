@@ -16,7 +16,7 @@ was synthesized at 1.0 GHz with ``SPEC_HALVES`` at 3.
 The count is 56,108 cells against the planned 50,000 (12% over) and
 15,673 um2 with macros (7,660 um2 of them SRAM). The limit file's
 ``cells`` key of 100,000 allows 150,000, so the size check is far away;
-the planned figure is the one we hold ourselves to.
+the planned figure is the one the design is held to.
 
 ``SPEC_HALVES`` stays at 3. The verdict comes one cycle after a half's
 last beat, so only one half is ever unverified and the parameter sets the

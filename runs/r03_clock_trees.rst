@@ -17,7 +17,7 @@ cts3          -38 ps       -38 ps      +6.5 ps    4,294         cts2 with chains
 cts4          running                                           cts3, far flops and gates moved up
 ============  ===========  ==========  =========  ============  =====================================
 
-What we saw and did:
+Findings and changes:
 
 * The scan stitch made 16 chains: ten of 760 flops on ``clk_fl``, five of
   768 on ``clk_lk`` and one of 160 on the register clock, with every
