@@ -39,7 +39,7 @@ signoff_corner() {
     esac
 }
 
-# Parasitics of one corner: sign-off's, then an explicit file, then our own extraction
+# Parasitics of one corner: sign-off's, then an explicit file, then the check's own extraction
 spef_for() {
     local corner=$1
     if [ "${CLOCK_ESTIMATE:-0}" = 1 ]; then

@@ -25,7 +25,7 @@ sdc = ["flow/sdc/shift.sdc"]
 name = "capture"
 sdc = ["flow/sdc/capture.sdc"]
 
-# SRAMs: the kit's LEF and GDS, our own models with the LEF's pins, and
+# SRAMs: the kit's LEF and GDS, the project's models with the LEF's pins, and
 # Liberty copies without power groups so that IR analysis loads only the
 # specification's figures
 [[macro]]
