@@ -68,3 +68,13 @@ of the fast and slow corners. Each run has its record beside this file.
      - 0 (69 windows)
      - 10,360 cells, 7,818 SRAM
      - r05_make_signoff.rst
+   * - R06
+     - 7c4461a (``flow/eco.tcl``) on R05
+     - ECO repairs; detailed route stopped (DRT-1231)
+     - +0.2 before routing
+     - 
+     - 
+     - 
+     - 
+     - +264 cells new or resized
+     - r06_eco.rst
