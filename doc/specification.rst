@@ -538,6 +538,18 @@ four cycles after ``scan_mode`` (*Barasat-FLC interface*, section "Test
 modes"). The controller flops stay off the scan chains, because shifting
 them would open the gate.
 
+At power-up the controller flops hold any value, as after a fall of
+``scan_mode``: the domain's clock starts on the third or fourth edge of
+its port clock. The power-up reset therefore reaches ``fl_restart`` and
+``phy_retrain`` by the sixth port edge and clears ``fl_rx_ready`` and
+``phy_tx_valid`` by the seventh, well inside the 16-cycle minimum
+assertion. The bench allows those three edges for the power-up reset
+only; every later reset is held to the bound of a running clock. The
+netlist simulation from the all-ones start (every controller flop at 1)
+showed this case: the clock started on the third edge and
+``fl_rx_ready`` fell on the sixth, one edge after the bench's earlier
+bound.
+
 Register clock mux (``u_clock_mux_reg``). An ``AO22`` selects ``clk_reg``
 or ``scan_clk`` with ``scan_mode``. It has no gate and no flops, since the
 chip holds ``clk_reg`` low throughout test mode and ``scan_clk`` is low
