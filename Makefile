@@ -54,7 +54,8 @@ restamp: $(MACRO_VIEWS)
 	  time=$$(stat -c %Y $(FLOW_INPUTS) $(MACRO_VIEWS) | sort -n | tail -1); \
 	  time=$$((time + 1)); \
 	  find $(FLOW_WORK)/objects/asap7/barasat_flc/$(FLOW_VARIANT) -type f -exec touch -d @$$time {} + 2>/dev/null; \
-	  for file in $$(ls $(FLOW_RESULTS) | grep -v '^[0-9]') $$(ls $(FLOW_RESULTS) | grep '^[0-9]' | sort); do \
+	  for file in $$(ls $(FLOW_RESULTS) | grep -v '^[0-9]') $$(ls $(FLOW_RESULTS) | grep '^[0-9]' | grep -v '^6_eco' | sort) \
+	    $$(ls $(FLOW_RESULTS) | grep '^6_eco'); do \
 	    time=$$((time + 1)); touch -d @$$time $(FLOW_RESULTS)/$$file; \
 	  done; \
 	  find $(FLOW_LOGS) $(FLOW_WORK)/reports/asap7/barasat_flc/$(FLOW_VARIANT) -type f -exec touch -d @$$time {} + 2>/dev/null; \
@@ -87,28 +88,42 @@ final: route
 	$(ORFS) finish
 	$(RECORD_STAMP)
 
-# Repair of the routed design in a flow variant of its own, whose final
-# report and GDS steps then run as usual. The result is copied back beside
-# the source as 6_eco.odb, .gds, .v, .spef and .sdc.
-ECO_SPEF_DIR ?= $(PROJECT_DIR)/build/signoff/barasat_flc/parasitics
+# Repair of the routed design in a flow variant of its own
+# One session for each mode's hold repair (the first also buffers the clock
+# ports), then one that routes the touched nets; the flow's final report and
+# GDS steps run on its result as usual, which is copied back beside the
+# source as 6_eco.odb, .gds, .v, .spef and .sdc. A route that stops on
+# DRT-1231 (no access point) runs again with the nets of those pins routed
+# afresh, at most three times.
 ECO_VARIANT := $(FLOW_VARIANT)_eco
 ECO_RESULTS := $(FLOW_WORK)/results/asap7/barasat_flc/$(ECO_VARIANT)
+ECO_LOGS := $(FLOW_WORK)/logs/asap7/barasat_flc/$(ECO_VARIANT)
+ECO_STEPS ?= shift func capture
 ORFS_ECO = $(subst FLOW_VARIANT=$(FLOW_VARIANT),FLOW_VARIANT=$(ECO_VARIANT),$(ORFS))
+ECO_ENV = ECO_SOURCE_DIR=$(FLOW_RESULTS) ECO_SPEF=$(FLOW_RESULTS)/6_final.spef ECO_TOUCHED=$(ECO_RESULTS)/touched.txt \
+	ECO_BLOCKED_PINS=$(ECO_RESULTS)/blocked_pins.txt ECO_HOLD_MARGIN_shift=10
 
-eco:
-	test -f $(FLOW_RESULTS)/6_final.odb || { echo "FAIL: no routed design $(FLOW_RESULTS)/6_final.odb"; exit 1; }
+eco: $(FLOW_RESULTS)/6_eco.odb
+
+$(FLOW_RESULTS)/6_eco.odb: $(FLOW_RESULTS)/6_final.odb $(PROJECT_DIR)/flow/eco.tcl $(wildcard $(PROJECT_DIR)/flow/sdc/*.sdc)
 	mkdir -p $(ECO_RESULTS)
-	rm -f $(ECO_RESULTS)/blocked_pins.txt
+	rm -f $(ECO_RESULTS)/touched.txt $(ECO_RESULTS)/blocked_pins.txt
+	input=$(FLOW_RESULTS)/6_final.odb; buffers=1; \
+	for step in $(ECO_STEPS); do \
+	  $(ECO_ENV) ECO_STEP=$$step ECO_INPUT=$$input ECO_OUTPUT=$(ECO_RESULTS)/6_eco_$$step.odb ECO_PORT_BUFFERS=$$buffers \
+	    $(ORFS_ECO) run RUN_SCRIPT=$(PROJECT_DIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_eco_$$step || exit 1; \
+	  input=$(ECO_RESULTS)/6_eco_$$step.odb; buffers=0; \
+	done; \
 	for round in 1 2 3; do \
-	  ECO_SOURCE_DIR=$(FLOW_RESULTS) ECO_SPEF_DIR=$(ECO_SPEF_DIR) ECO_BLOCKED_PINS=$(ECO_RESULTS)/blocked_pins.txt \
-	    $(ORFS_ECO) run RUN_SCRIPT=$(PROJECT_DIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_eco && break; \
-	  grep -o 'DRT-1231\] Pin [^ ]*' $(FLOW_WORK)/logs/asap7/barasat_flc/$(ECO_VARIANT)/6_eco.log | cut -d' ' -f3 \
-	    >> $(ECO_RESULTS)/blocked_pins.txt || { echo "FAIL: ECO stopped, and not on DRT-1231"; exit 1; }; \
-	  echo "ECO round $$round stopped on DRT-1231: $$(wc -l < $(ECO_RESULTS)/blocked_pins.txt) pins to route afresh"; \
-	  test $$round -lt 3 || { echo "FAIL: ECO still blocked after three rounds"; exit 1; }; \
+	  $(ECO_ENV) ECO_STEP=route ECO_INPUT=$$input \
+	    $(ORFS_ECO) run RUN_SCRIPT=$(PROJECT_DIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_eco_route && break; \
+	  grep -o 'DRT-1231\] Pin [^ ]*' $(ECO_LOGS)/6_eco_route.log | cut -d' ' -f3 \
+	    >> $(ECO_RESULTS)/blocked_pins.txt || { echo "FAIL: ECO route stopped, and not on DRT-1231"; exit 1; }; \
+	  echo "ECO route round $$round stopped on DRT-1231: $$(wc -l < $(ECO_RESULTS)/blocked_pins.txt) pins to route afresh"; \
+	  test $$round -lt 3 || { echo "FAIL: ECO route still blocked after three rounds"; exit 1; }; \
 	done
 	$(ORFS_ECO) do-6_report do-gds
-	for kind in odb gds v spef sdc; do cp $(ECO_RESULTS)/6_final.$$kind $(FLOW_RESULTS)/6_eco.$$kind; done
+	for kind in gds v spef sdc odb; do cp $(ECO_RESULTS)/6_final.$$kind $(FLOW_RESULTS)/6_eco.$$kind; done
 
 # Picture of the final layout
 PICTURE_GDS ?= $(FLOW_RESULTS)/6_final.gds
