@@ -100,12 +100,22 @@ ECO_RESULTS := $(FLOW_WORK)/results/asap7/barasat_flc/$(ECO_VARIANT)
 ECO_LOGS := $(FLOW_WORK)/logs/asap7/barasat_flc/$(ECO_VARIANT)
 ECO_STEPS ?= shift func capture
 ORFS_ECO = $(subst FLOW_VARIANT=$(FLOW_VARIANT),FLOW_VARIANT=$(ECO_VARIANT),$(ORFS))
-ECO_ENV = ECO_SOURCE_DIR=$(FLOW_RESULTS) ECO_SPEF=$(FLOW_RESULTS)/6_final.spef ECO_TOUCHED=$(ECO_RESULTS)/touched.txt \
+ECO_ENV = ECO_SOURCE_DIR=$(FLOW_RESULTS) ECO_GATE_VIEWS=$(ECO_GATE_VIEWS) ECO_SPEF=$(FLOW_RESULTS)/6_final.spef ECO_TOUCHED=$(ECO_RESULTS)/touched.txt \
 	ECO_BLOCKED_PINS=$(ECO_RESULTS)/blocked_pins.txt ECO_HOLD_MARGIN_shift=10
+
+# Register views with the clock gates' when condition taken out, as sign-off
+# reads them, so that shift times the registers behind the gates
+ECO_GATE_VIEWS := $(PROJECT_DIR)/build/views/gates
+ECO_GATE_LIBS := $(foreach vt,L R SL,$(foreach corner,SS FF,$(ECO_GATE_VIEWS)/asap7sc7p5t_SEQ_$(vt)VT_$(corner)_nldm_220123.lib))
+
+$(ECO_GATE_LIBS): $(ECO_GATE_VIEWS)/%: $(PLATFORM_DIR)/lib/NLDM/%
+	mkdir -p $(@D)
+	sed '/timing_type : combinational_fall;/{n;/when : "(ENA) + (!ENA \* SE)";/d}' $< > $@
+	test "$$(cat $< | wc -l)" -gt "$$(cat $@ | wc -l)" || { echo "FAIL: no clock gate condition in $<"; rm $@; exit 1; }
 
 eco: $(FLOW_RESULTS)/6_eco.odb
 
-$(FLOW_RESULTS)/6_eco.odb: $(FLOW_RESULTS)/6_final.odb $(PROJECT_DIR)/flow/eco.tcl $(wildcard $(PROJECT_DIR)/flow/sdc/*.sdc)
+$(FLOW_RESULTS)/6_eco.odb: $(FLOW_RESULTS)/6_final.odb $(PROJECT_DIR)/flow/eco.tcl $(wildcard $(PROJECT_DIR)/flow/sdc/*.sdc) $(ECO_GATE_LIBS)
 	mkdir -p $(ECO_RESULTS)
 	rm -f $(ECO_RESULTS)/touched.txt $(ECO_RESULTS)/blocked_pins.txt
 	input=$(FLOW_RESULTS)/6_final.odb; buffers=1; \
