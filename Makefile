@@ -101,7 +101,7 @@ ECO_LOGS := $(FLOW_WORK)/logs/asap7/barasat_flc/$(ECO_VARIANT)
 ECO_STEPS ?= shift func capture
 ORFS_ECO = $(subst FLOW_VARIANT=$(FLOW_VARIANT),FLOW_VARIANT=$(ECO_VARIANT),$(ORFS))
 ECO_ENV = ECO_SOURCE_DIR=$(FLOW_RESULTS) ECO_GATE_VIEWS=$(ECO_GATE_VIEWS) ECO_SPEF=$(FLOW_RESULTS)/6_final.spef ECO_TOUCHED=$(ECO_RESULTS)/touched.txt \
-	ECO_BLOCKED_PINS=$(ECO_RESULTS)/blocked_pins.txt ECO_HOLD_MARGIN_shift=10
+	ECO_BLOCKED_PINS=$(ECO_RESULTS)/blocked_pins.txt ECO_HOLD_MARGIN_shift=5
 
 # Register views with the clock gates' when condition taken out, as sign-off
 # reads them, so that shift times the registers behind the gates
