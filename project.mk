@@ -5,7 +5,7 @@ SIGNOFF_CORES ?= 4
 include model/murphi/model.mk
 include checks/checks.mk
 
-.PHONY: bench function early ci signoff-run signoff signoff-eco
+.PHONY: bench function early ci signoff-run signoff
 
 # RTL bench, coverage and mutants through sign-off
 bench:
@@ -29,19 +29,13 @@ SIGNOFF_ARGS ?=
 signoff-run: $(MACRO_VIEWS)
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS)
 
-# The same on the routed design after the ECO stage, then the own checks on it
-signoff-eco: $(MACRO_VIEWS)
-	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -D stage=eco -j $(SIGNOFF_CORES) --out build/signoff/barasat_flc_eco $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) --no-print-directory -k checks STAGE=eco || status=1; \
-	exit $$status
-
-# Every stage to GDS, the layout picture, the sign-off command and every own
-# check; each part runs even when an earlier one fails, and the target fails
-# if any of them did.
+# Every stage to GDS, the ECO stage, the layout picture, the sign-off
+# command and every own check; each part runs even when an earlier one
+# fails, and the target fails if any of them did.
 signoff: final
+	$(MAKE) --no-print-directory eco
 	status=0; \
-	$(MAKE) --no-print-directory picture || status=1; \
+	$(MAKE) --no-print-directory picture PICTURE_GDS=$(FLOW_RESULTS)/6_eco.gds || status=1; \
 	$(MAKE) --no-print-directory views || status=1; \
 	$(MAKE) --no-print-directory signoff-run || status=1; \
 	$(MAKE) --no-print-directory -k checks || status=1; \

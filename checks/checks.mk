@@ -14,9 +14,9 @@ KIT_MODELS := $(wildcard $(KIT_VERILOG)/asap7sc7p5t_*_RVT_*.v)
 MACRO_MODELS := $(wildcard $(PROJECT_DIR)/model/macros/*.sv)
 CHECKS_OPENROAD = openroad -exit -no_init -threads $(NUM_CORES)
 
-# Netlists and databases, the newest the flow has written. STAGE=eco takes
-# the routed design after the ECO stage (6_eco.*) instead of the flow's.
-STAGE ?= final
+# Netlists and databases. The signed-off design is the routed one after the
+# ECO stage (6_eco.*); STAGE=final takes the flow's own instead.
+STAGE ?= eco
 SYNTH_NETLIST ?= $(firstword $(wildcard $(FLOW_RESULTS)/1_synth.v $(FLOW_RESULTS)/1_2_yosys.v))
 OCC_NETLIST ?= $(SYNTH_NETLIST)
 SCAN_NETLIST ?= $(firstword $(wildcard $(FLOW_RESULTS)/6_$(STAGE).v) $(SYNTH_NETLIST))
@@ -26,7 +26,7 @@ VT_DESIGN ?= $(firstword $(wildcard $(addprefix $(FLOW_RESULTS)/,6_$(STAGE).odb 
 VT_FLOORPLAN_DB ?= $(FLOW_RESULTS)/2_floorplan.odb
 VT_PLACED_DB ?= $(FLOW_RESULTS)/3_place.odb
 CLOCK_DB ?= $(FLOW_RESULTS)/6_$(STAGE).odb
-CLOCK_SPEF_DIR ?= $(PROJECT_DIR)/build/signoff/$(if $(filter eco,$(STAGE)),barasat_flc_eco,barasat_flc)/parasitics
+CLOCK_SPEF_DIR ?= $(PROJECT_DIR)/build/signoff/barasat_flc/parasitics
 CLOCK_SPEF ?= $(wildcard $(FLOW_RESULTS)/6_$(STAGE).spef)
 SCAN_EN_DB ?= $(CLOCK_DB)
 SCAN_EN_SPEF_DIR ?= $(CLOCK_SPEF_DIR)

@@ -4,8 +4,8 @@
 # for example POWER_RESULTS=... POWER_SIGNOFF_DIR=... POWER_SPEF=.../%s.spef.
 # A %s in POWER_SPEF stands for the corner (TT, SS).
 POWER_RESULTS ?= $(FLOW_RESULTS)
-POWER_DB ?= $(POWER_RESULTS)/6_final.odb
-POWER_SPEF ?= $(POWER_RESULTS)/6_final.spef
+POWER_DB ?= $(POWER_RESULTS)/6_$(STAGE).odb
+POWER_SPEF ?= $(POWER_RESULTS)/6_$(STAGE).spef
 POWER_SIGNOFF_DIR ?= $(PROJECT_DIR)/build/signoff/barasat_flc
 # POWER_SDC_COMMIT takes the mode constraints of that commit instead of the
 # checkout's, for a run built before the constraints last changed.

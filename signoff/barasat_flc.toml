@@ -3,10 +3,11 @@ include = ["signoff/barasat_flc.limits.toml", "signoff/barasat_flc.bumps.toml"]
 design = "design.json"
 patience = 4
 
-# stage = "eco" judges the routed design after the ECO stage (make eco),
-# which writes 6_eco.odb and 6_eco.gds beside the flow's 6_final ones.
+# The signed-off design is the routed one after the ECO stage (make eco),
+# which writes 6_eco.odb and 6_eco.gds beside the flow's 6_final ones;
+# -D stage=final judges the flow's own.
 [vars]
-stage = "final"
+stage = "eco"
 
 [files]
 synth = "build/flow/results/asap7/barasat_flc/base/1_2_yosys.v"

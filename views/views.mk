@@ -7,13 +7,13 @@
 VIEWS_SOURCE := $(PROJECT_DIR)/views
 HANDOFF := $(PROJECT_DIR)/build/handoff
 VIEWS_RESULTS ?= $(FLOW_RESULTS)
-VIEWS_DB ?= $(VIEWS_RESULTS)/6_final.odb
-VIEWS_GDS ?= $(VIEWS_RESULTS)/6_final.gds
+VIEWS_DB ?= $(VIEWS_RESULTS)/6_$(STAGE).odb
+VIEWS_GDS ?= $(VIEWS_RESULTS)/6_$(STAGE).gds
 # The kit has one set of extraction rules, so the flow's extraction serves
 # every corner. It equals sign-off's SS, TT and FF files but for their date
 # line (run R07), and it exists before sign-off runs, which compares the
 # built views with the committed ones.
-VIEWS_SPEF ?= $(VIEWS_RESULTS)/6_final.spef
+VIEWS_SPEF ?= $(VIEWS_RESULTS)/6_$(STAGE).spef
 VIEWS_CORNERS := SS TT FF
 VIEWS_MODES := func capture
 VIEWS_OPENROAD = timeout 3600 openroad -exit -no_init -threads 1
