@@ -127,6 +127,7 @@ $(FLOW_RESULTS)/6_eco.odb: $(FLOW_RESULTS)/6_final.odb $(PROJECT_DIR)/flow/eco.t
 	for round in 1 2 3; do \
 	  $(ECO_ENV) ECO_STEP=route ECO_INPUT=$$input \
 	    $(ORFS_ECO) run RUN_SCRIPT=$(PROJECT_DIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_eco_route && break; \
+	  cp $(ECO_LOGS)/6_eco_route.log $(ECO_LOGS)/6_eco_route_round$$round.log; \
 	  grep -o 'DRT-1231\] Pin [^ ]*' $(ECO_LOGS)/6_eco_route.log | cut -d' ' -f3 \
 	    >> $(ECO_RESULTS)/blocked_pins.txt || { echo "FAIL: ECO route stopped, and not on DRT-1231"; exit 1; }; \
 	  echo "ECO route round $$round stopped on DRT-1231: $$(wc -l < $(ECO_RESULTS)/blocked_pins.txt) pins to route afresh"; \
