@@ -17,11 +17,17 @@ from netlist import NetlistError, escape, fail, write_module
 
 SCAN_PERIOD = 10.0
 FAST_PERIOD = 1.0
-ARMING_CYCLES = 8
+SETTLE_CYCLES = 8
+STOP_CYCLES = 2
 CAPTURE_VECTORS = 2
 DOMAINS = {"clk_fl": "fl", "clk_lk": "lk"}
-FIXED_INPUTS = {"clk_fl": "0", "clk_lk": "0", "clk_reg": "0", "scan_clk": "0", "scan_en": "1",
-                "scan_mode": "1", "rst_fl_n": "1", "rst_lk_n": "1", "rst_reg_n": "1"}
+FIXED_INPUTS = {"clk_reg": "0", "rst_fl_n": "1", "rst_lk_n": "1", "rst_reg_n": "1"}
+DRIVEN_INPUTS = {"clk_fl": "0", "clk_lk": "0", "scan_clk": "0", "scan_en": "0", "scan_mode": "1"}
+
+# The controllers take scan_mode through two flops of the port clock, so after
+# scan_mode falls with the clock stopped, the flops see its third and fourth
+# edges. Four port edges give the prediction its two.
+PREDICTION_EDGES = 4
 
 
 def pin(name, port):
@@ -35,12 +41,12 @@ def testbench(chain_map, length, seed, path):
     inputs = [p for p in module.port_order if module.directions.get(p) == "input"]
     lines = ["`timescale 1ns/1ps", "module capture_tb;"]
 
-    # Ports held constant, random where the procedure leaves them free
+    # Start values, random where the procedure leaves a port free
     for port in inputs:
         width = module.ranges.get(port)
         bits = abs(width[0] - width[1]) + 1 if width else 1
-        if port in FIXED_INPUTS:
-            value = "1'b" + FIXED_INPUTS[port]
+        if port in FIXED_INPUTS or port in DRIVEN_INPUTS:
+            value = "1'b" + FIXED_INPUTS.get(port, DRIVEN_INPUTS.get(port))
         elif port == "scan_in":
             value = "'0"
         else:
@@ -75,10 +81,17 @@ def testbench(chain_map, length, seed, path):
     if missing:
         fail("no flop of %s is clocked without a clock gate" % ", ".join(missing))
     lines.append("\n    reg counting = 1'b0;")
+    lines.append("    reg loading = 1'b0;")
+    lines.append("    reg unloading = 1'b0;")
     for clock, flop in sorted(samples.items()):
         lines.append("    integer pulses_%s = 0;" % clock)
-        lines.append("    always @(posedge %s) if (counting) pulses_%s = pulses_%s + 1;"
-                     % (pin(chain_map.name(flop), "CLK"), clock, clock))
+        lines.append("    integer load_edges_%s = 0;" % clock)
+        lines.append("    integer unload_edges_%s = 0;" % clock)
+        lines.append("    always @(posedge %s) begin" % pin(chain_map.name(flop), "CLK"))
+        lines.append("        if (counting) pulses_%s = pulses_%s + 1;" % (clock, clock))
+        lines.append("        if (loading) load_edges_%s = load_edges_%s + 1;" % (clock, clock))
+        lines.append("        if (unloading) unload_edges_%s = unload_edges_%s + 1;" % (clock, clock))
+        lines.append("    end")
     lines.append("""
     localparam int CYCLES = %(length)d;
     localparam int CHAINS = %(chains)d;
@@ -127,38 +140,46 @@ def testbench(chain_map, length, seed, path):
         end
         $readmemb("load.mem", load);
 
-        // Both controllers armed, then only the captured domain's clock keeps running
-        #%(arming)0.3f;
-        if (domain == "fl") run_lk = 1'b0; else run_fl = 1'b0;
+        // Test mode from power-up
+        // The controller flops start at X and settle within three cycles of their clock,
+        // so scan_en rises only after both fast clocks have run a few more.
+        #%(settle)0.3f scan_en = 1'b1;
 
-        // Load: scan_in moves after the falling edge of scan_clk
+        // Load with both fast clocks running
+        loading = 1'b1;
         for (cycle = 0; cycle < CYCLES; cycle = cycle + 1) begin
             #1.0 scan_in = load[cycle];
             #%(rise)0.3f scan_clk = 1'b1;
             #%(scan_half)0.3f scan_clk = 1'b0;
         end
+        loading = 1'b0;
         #1.0;
         file = $fopen(predict ? "predicted_loaded.txt" : "loaded.txt", "w");
         snapshot(file);
         $fclose(file);
 
         if (predict) begin
-            // Prediction: both fast clocks stopped, then exactly two edges straight from the port in func mode
+            // Prediction in func mode
+            // With both clocks stopped the controller sees neither scan_en nor scan_mode fall,
+            // so its gate opens only on the port edges given after the change.
             stop_clocks;
             manual = 1'b1;
             counting = 1'b1;
             scan_en = 1'b0;
             #%(scan_half)0.3f scan_mode = 1'b0;
             #%(scan_half)0.3f;
-            fast_edge;
-            fast_edge;
+            repeat (%(edges)d) fast_edge;
             #%(scan_half)0.3f;
             counting = 1'b0;
             file = $fopen("predicted.txt", "w");
             snapshot(file);
             $fclose(file);
         end else begin
-            // Capture: scan_en low for whole scan_clk periods while the controller gives its pulses
+            // Other fast clock held low
+            if (domain == "fl") run_lk = 1'b0; else run_fl = 1'b0;
+            #%(stop)0.3f;
+
+            // Capture with the domain's clock running
             counting = 1'b1;
             scan_en = 1'b0;
             #%(capture)0.3f scan_en = 1'b1;
@@ -168,7 +189,11 @@ def testbench(chain_map, length, seed, path):
             snapshot(file);
             $fclose(file);
 
-            // Unload: scan_out sampled just before each rising edge of scan_clk
+            // Unload with both fast clocks running again
+            // scan_out is sampled just before each rising edge of scan_clk.
+            run_fl = 1'b1;
+            run_lk = 1'b1;
+            unloading = 1'b1;
             file = $fopen("unload.txt", "w");
             for (cycle = 0; cycle < CYCLES; cycle = cycle + 1) begin
                 #1.0 scan_in = '0;
@@ -176,13 +201,17 @@ def testbench(chain_map, length, seed, path):
                 #1.0 scan_clk = 1'b1;
                 #%(scan_half)0.3f scan_clk = 1'b0;
             end
+            unloading = 1'b0;
             $fclose(file);
         end
 """ % {"length": length, "chains": len(chains), "half": FAST_PERIOD / 2, "quarter": FAST_PERIOD / 4, "fast": FAST_PERIOD,
-       "arming": ARMING_CYCLES * FAST_PERIOD, "rise": SCAN_PERIOD / 2 - 1.0, "scan_half": SCAN_PERIOD / 2,
+       "settle": SETTLE_CYCLES * FAST_PERIOD, "stop": STOP_CYCLES * FAST_PERIOD, "edges": PREDICTION_EDGES,
+       "rise": SCAN_PERIOD / 2 - 1.0, "scan_half": SCAN_PERIOD / 2,
        "capture": CAPTURE_VECTORS * SCAN_PERIOD - 1.0, "sample": SCAN_PERIOD / 2 - 3.0})
     for clock in sorted(samples):
         lines.append('        $display("pulses %s %%0d", pulses_%s);' % (clock, clock))
+        lines.append('        $display("load edges %s %%0d", load_edges_%s);' % (clock, clock))
+        lines.append('        if (!predict) $display("unload edges %s %%0d", unload_edges_%s);' % (clock, clock))
     lines.append("""        $display("CAPTURE DONE");
         $finish;
     end
@@ -336,13 +365,13 @@ def main():
     failures = []
     print("%s: %d chains, %d flops, %d shift cycles each way, seed %d"
           % (arguments.netlist, len(chain_map.chains), flops, length, arguments.seed))
-    print("SDF: not annotated. Verilator reads no SDF, and Icarus 13 leaves most IOPATH entries of the "
-          "kit models unmatched and ignores timing checks. The run is zero-delay with 20 ps on flop outputs, "
+    print("SDF: not annotated. Verilator reads no SDF, and Icarus 13 has no timing checks and applies "
+          "no delay to the kit's conditional paths. The run is zero-delay with 20 ps on flop outputs, "
           "so it checks the function of the capture, not its timing.")
     if arguments.fault:
         print("fault: %s applied to the capturing netlist only" % arguments.fault)
-    header = "%-7s %6s %6s %8s %9s %8s %10s %8s" % (
-        "domain", "chains", "flops", "compared", "X", "changed", "mismatches", "seconds")
+    header = "%-7s %6s %6s %7s %8s %9s %8s %10s %8s" % (
+        "domain", "chains", "flops", "pulses", "compared", "X", "changed", "mismatches", "seconds")
     print(header)
     for clock in arguments.domains:
         capture_dir, capture_log, capture_time = results[(clock, "capture")]
@@ -354,21 +383,36 @@ def main():
                 reason.append("the %s simulation stopped early: %s" % (role, log.strip().splitlines()[-1:]))
         if reason:
             failures += ["%s: %s" % (clock, r) for r in reason]
-            print("%-7s %6d %6d %8s %9s %8s %10s %8.0f" % (
-                clock, len(domain_chains), sum(len(c.flops) for c in domain_chains), "-", "-", "-", "-",
+            print("%-7s %6d %6d %7s %8s %9s %8s %10s %8.0f" % (
+                clock, len(domain_chains), sum(len(c.flops) for c in domain_chains), "-", "-", "-", "-", "-",
                 capture_time + predict_time))
             continue
 
         # Pulses at one flop of each domain between the fall and the rise of scan_en
+        clocks = {c.clock for c in chain_map.chains}
+        own_pulses = []
         for log, role in ((capture_log, "capture"), (predict_log, "prediction")):
-            counts = re.findall(r"pulses (\w+) (\d+)", log)
-            if len(counts) != len({c.clock for c in chain_map.chains}):
+            counts = re.findall(r"^pulses (\w+) (\d+)$", log, re.M)
+            own_pulses.append(dict(counts).get(clock, "-"))
+            if len(counts) != len(clocks):
                 failures.append("%s: the %s reports pulses for %d domains" % (clock, role, len(counts)))
             for name, count in counts:
                 expected = 2 if name == clock else 0
                 if int(count) != expected:
                     failures.append("%s: %s pulses of %s in the %s, %d expected"
                                     % (clock, count, name, role, expected))
+
+        # Shift edges at the same flops, one for each scan_clk pulse
+        for log, role, phases in ((capture_log, "capture", ("load", "unload")), (predict_log, "prediction", ("load",))):
+            for phase in phases:
+                counts = re.findall(r"^%s edges (\w+) (\d+)$" % phase, log, re.M)
+                if len(counts) != len(clocks):
+                    failures.append("%s: the %s reports %s edges for %d domains"
+                                    % (clock, role, phase, len(counts)))
+                for name, count in counts:
+                    if int(count) != length:
+                        failures.append("%s: %s edges of %s in the %s %s, %d scan_clk pulses"
+                                        % (clock, count, name, role, phase, length))
 
         try:
             loaded = read_state(capture_dir / "loaded.txt", chain_map)
@@ -405,9 +449,9 @@ def main():
                 if bit != goal:
                     mismatches.append((chain.index, position, chain_map.name(chain.flops[position]), goal, bit))
         seconds = capture_time + predict_time
-        print("%-7s %6d %6d %8d %9d %8d %10d %8.0f" % (
-            clock, len(domain_chains), sum(len(c.flops) for c in domain_chains), compared, unknown, changed,
-            len(mismatches), seconds))
+        print("%-7s %6d %6d %7s %8d %9d %8d %10d %8.0f" % (
+            clock, len(domain_chains), sum(len(c.flops) for c in domain_chains), "/".join(own_pulses),
+            compared, unknown, changed, len(mismatches), seconds))
         (out / ("%s_mismatches.txt" % DOMAINS[clock])).write_text("".join(
             "chain %d position %d %s predicted %s unloaded %s\n" % m for m in mismatches))
         if mismatches:
@@ -422,6 +466,7 @@ def main():
         if compared == 0:
             failures.append("%s: no bit was compared" % clock)
 
+    print("Pulses are those of the domain's own clock in the capture and in the prediction.")
     print("X is the count of flops whose predicted value is unknown (SRAM data the models leave X); "
           "they are not compared.")
     print("time: %.0f s in all, %d simulations %d at a time" % (time.time() - started, len(runs), arguments.jobs))

@@ -28,10 +28,10 @@ The SDFH flops have only a QN output, so every flop inverts the bit it
 shifts. No chain of R05 has an inverter between flops, so a bit comes out
 of a chain inverted when the chain's length is odd. The longest chain sets
 the shift length at 769 cycles. A shorter chain gets padding bits first,
-and they fall out of its end. The controller flops (the two-flop
-``scan_en`` synchronizer and the pulse counter, four flops each) are plain
-flops and stay off the chains, because shifting them would fire capture
-pulses.
+and they fall out of its end. The controller flops (two-flop
+synchronizers for ``scan_en`` and ``scan_mode`` and the pulse counter,
+six flops each) are plain flops and stay off the chains, because shifting
+them would open the clock gate.
 
 Modes
 -----
@@ -46,11 +46,16 @@ Mode           ``scan_mode``  ``scan_en``  Clock at the flops
 =============  =============  ===========  ===============================================
 
 ``scan_mode`` is set once, before the first shift, and stays high for the
-whole test. It changes only while ``scan_en`` is low and every clock is
-low, because the mode muxes in the controllers and in
-``u_clock_mux_reg`` are plain AND-OR cells that are glitch-free only with
-both inputs quiet. ``scan_out`` is low unless ``scan_mode`` and
-``scan_en`` are both high.
+whole test. It changes only while ``scan_en`` is low and both
+``scan_clk`` and ``clk_reg`` are low, because ``u_clock_mux_reg`` is a
+plain AND-OR cell that is glitch-free only with both inputs quiet. The
+fast clocks may run through the change. Each controller takes
+``scan_mode`` and ``scan_en`` through two flops of its own functional
+clock and has no reset, so it follows them only on edges of that clock.
+Both fast clocks must therefore run for at least four cycles after
+``scan_mode`` rises, or after power-up in test mode, before ``scan_en``
+rises. ``scan_out`` is low unless ``scan_mode`` and ``scan_en`` are both
+high.
 
 Shift
 -----
@@ -63,15 +68,17 @@ one pattern is the load of the next. The last flop of every chain is on
 ``scan_out`` as soon as ``scan_en`` rises, so the first strobe comes
 before the first rising edge of the unload.
 
-The fast clocks may run during shift. Their controllers pass ``scan_clk``
-while ``scan_en`` is high, whatever the functional clock does.
+The fast clocks may run during shift. Once a controller has seen
+``scan_mode`` and ``scan_en`` high, both enables of its gate are low and
+only ``scan_clk`` reaches the flops, whatever the functional clock does.
 
 Capture
 -------
 
 There is no programming register. Each controller gives exactly two
 pulses of its functional clock every time ``scan_en`` falls, as long as
-that clock runs. It synchronizes ``scan_en`` through two flops, so the
+that clock runs. A controller whose clock is stopped does not see the
+fall at all. It synchronizes ``scan_en`` through two flops, so the
 gate opens after the second rising edge of the clock that follows the
 fall of ``scan_en``. The third and fourth edges reach the flops as the
 launch and capture pulses, 1.0 ns apart at 1.0 GHz. A fall of
@@ -96,6 +103,9 @@ swaps ``clk_fl`` and ``clk_lk``.
 =======  ===========  ============  =================  ===========  ==============================
 Step     ``scan_en``  ``scan_clk``  ``clk_fl``         ``clk_lk``   Length
 =======  ===========  ============  =================  ===========  ==============================
+Setup    0            low           running            running      at least four cycles of both
+                                                                    fast clocks after ``scan_mode``
+                                                                    rises, once per test
 Load     1            769 pulses    running            running      7.69 us
 Stop     1            low           running            held low     at least one ``clk_lk`` cycle
 Capture  0            low           two pulses reach   held low     2 ``scan_clk`` periods (20 ns,
@@ -119,11 +129,19 @@ Unknown bits
 
 The SRAM macros have no reset and no defined contents. A flop that takes
 read data from an address not written since power-up captures an unknown
-value, and its bit must be masked in the expected response. In the
-fabric-domain capture of R05, 656 flops are unknown this way
-(``u_ds_crc68_gen.stage2_body``, ``u_us_half_crc_gen.beat_data``,
-``u_us_msg_queue.head_slot`` and ``u_ds_crc68_gen.stage2_crc``). The
-link-domain capture has none.
+value, and its bit must be masked in the expected response. The
+captures of R08 with seed 1 have these unknown flops:
+
+==========  ===========================================  =====
+Capture     Register                                     Flops
+==========  ===========================================  =====
+``clk_fl``  ``u_ds_fabric.u_ds_crc68_gen.stage2_body``   256
+``clk_fl``  ``u_ds_fabric.u_ds_msg_queue.row0``          256
+``clk_fl``  ``u_ds_fabric.u_ds_crc68_gen.stage2_crc``    16
+``clk_lk``  ``u_link.u_ds_retry.head_flit``              167
+==========  ===========================================  =====
+
+R05 had 656 in the fabric-domain capture and none in the link domain.
 
 Simulation
 ----------
@@ -131,24 +149,38 @@ Simulation
 ``make capture-sim`` checks the capture of both fast domains on the final
 netlist (``CAPTURE_NETLIST``, the flow's ``6_final.v`` by default) with
 Icarus and the kit's Verilog models. For each domain, two simulations of
-the same netlist start from the same seeded random load, shifted in
-through ``scan_in`` with every other input held at a seeded random value
-and the resets inactive:
+the same netlist start in test mode from power-up, with ``scan_en`` low
+and both fast clocks running. ``scan_en`` rises after eight fast cycles,
+and the same seeded random load is shifted in through ``scan_in`` with
+both fast clocks still running. Every other input is held at a seeded
+random value, with the resets inactive.
 
-* The capture simulation follows the sequence above, drives only
-  top-level ports, and unloads through ``scan_out``.
+* The capture simulation follows the sequence above. It stops the other
+  fast clock, drops ``scan_en`` for 19 ns with the domain's clock
+  running, and unloads through ``scan_out`` with both fast clocks running
+  again. It drives only top-level ports.
 * The prediction simulation stops both fast clocks after the load, drops
-  ``scan_en`` and then ``scan_mode``, and applies exactly two edges of the
-  domain's clock straight from its port. It reads every flop at the end.
+  ``scan_en`` and then ``scan_mode``, and gives four edges of the
+  domain's port clock. The controller passes the third and fourth, as in
+  ``func`` after a fall of ``scan_mode``, so the flops see two functional
+  edges. It reads every flop at the end.
 
-The check fails if a flop of either simulation holds a different value
-from the intended load, or if a flop that no clock gate can stop sees
-other than two edges in the captured domain, or any edge in another
-domain, between the fall and the rise of ``scan_en``. It also fails if
-an unloaded bit differs from the prediction, if the unload differs from
-the flops it was shifted from, or if the capture changed no flop. Bits
-whose prediction is unknown are counted and reported, never compared. A
-capture that yields an unknown where the prediction is known counts as a
+An earlier version of the check gave the prediction only two port edges,
+which suited the earlier controller. The current controller follows
+``scan_mode`` through two flops of the stopped clock, so none of those
+edges passed its gate, and the prediction kept the loaded state.
+
+The check counts clock edges at one flop of each domain, behind its
+controller or clock mux. It fails if that flop sees other than two edges
+in the captured domain, or any edge in another domain, between the fall
+and the rise of ``scan_en`` (in the prediction, from the fall of
+``scan_en`` to the end), or other than one edge per ``scan_clk`` pulse
+during the load and the unload. It also fails if a flop of either
+simulation holds a different value from the intended load, if an
+unloaded bit differs from the prediction, if the unload differs from the
+flops it was shifted from, or if the capture changed no flop. Bits whose
+prediction is unknown are counted and reported, never compared. A capture
+that yields an unknown where the prediction is known counts as a
 mismatch.
 
 ``make capture-sim-case`` runs the fabric-domain capture with the D input
@@ -156,15 +188,25 @@ of the register bridge's request synchronizer (second stage) inverted in
 the capturing netlist only, from the bad case under ``tests/cases``. It
 must fail with that flop among the mismatches.
 
-The simulation has no SDF back-annotation. Verilator reads no SDF. Icarus
-13 takes ``$sdf_annotate``, but it ignores timing checks, and on an SS SDF
-of R05 written by OpenSTA it found no matching delay path in the kit
-models for 82,833 IOPATH entries and no net for 2,922 interconnects,
-after more than 30 minutes of annotation. The check therefore runs with
-zero delay, with the 20 ps on flop outputs that the checks add to the kit
-models, so it checks the function of the capture and the controllers'
-pulse count. The at-speed timing of launch and capture is the sign-off's
-``capture`` mode at SS and FF.
+The simulation has no SDF back-annotation, and Icarus 13 cannot give
+one that checks at-speed timing. It reads ``$sdf_annotate`` only in a
+build with ``-gspecify`` (and ``-ginterconnect`` for INTERCONNECT
+entries), and it supports no timing checks. It warns that TIMINGCHECK is
+not supported, and a flop takes whatever its D pin holds at the edge, so
+a setup or hold violation is never flagged. A small test on the kit's
+``BUFx2``, ``AO21x2`` and ``DFFHQNx1`` models with these options applied
+plain IOPATH and INTERCONNECT delays. It silently applied no delay for an
+IOPATH under COND, nor for a triple with an empty typical value such as
+``(0.060::0.070)``, which is what OpenSTA writes unless asked for
+``-include_typ``. It also took the values of a file with ``(TIMESCALE
+1ps)`` in the testbench's 1 ns unit. On an SS SDF of R05 written by
+OpenSTA, Icarus found no matching delay path in the kit models for 82,833
+IOPATH entries and no net for 2,922 interconnects, after more than 30
+minutes of annotation. Verilator reads no SDF. The check therefore runs
+with zero delay, with the 20 ps on flop outputs that the checks add to
+the kit models, so it checks the function of the capture and the
+controllers' pulse count. The at-speed timing of launch and capture is
+the sign-off's ``capture`` mode at SS and FF.
 
 Results of R05
 --------------
