@@ -45,9 +45,8 @@ Each stands in ``signoff/pending`` with its figure and cause, from R08:
   with the rebuilt clock controller and is not yet fixed.
 * The ``rtl`` check's tool row (pairing of ``ds_repack``'s registers), as
   the pending list gives it.
-* Own checks: skew within ``clk_fl`` (96.1 ps at SS against 80), the
-  timing model's clock-to-output at one port (8.4 ps against 5), and the
-  at-speed capture simulation, which saw no capture pulses.
+* Own checks: skew within ``clk_fl`` (96.1 ps at SS against 80) and the
+  timing model's clock-to-output at one port (8.4 ps against 5).
 * The ECO stage (``make eco``) has not yet produced a routed database
   that sign-off reads.
 

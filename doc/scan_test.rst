@@ -208,22 +208,34 @@ the kit models, so it checks the function of the capture and the
 controllers' pulse count. The at-speed timing of launch and capture is
 the sign-off's ``capture`` mode at SS and FF.
 
-Results of R05
+Results of R08
 --------------
 
-``make capture-sim CAPTURE_NETLIST=<R05>/6_final.v`` at commit f68ed95,
-seed 1, four simulations at a time (166 s in all):
+``make capture-sim CAPTURE_NETLIST=<R08>/6_final.v`` at commit 2d86bd6,
+seed 1, four simulations at a time (332 s in all). The netlist has 16
+chains, 11,905 flops and a shift of 791 cycles:
 
-==========  ======  =====  ========  =======  =======  ==========  =======
-Domain      Chains  Flops  Compared  Unknown  Changed  Mismatches  Seconds
-==========  ======  =====  ========  =======  =======  ==========  =======
-``clk_fl``  10      7,595  10,941    656      1,479    0           229
-``clk_lk``  5       3,842  11,597    0        1,272    0           222
-==========  ======  =====  ========  =======  =======  ==========  =======
+==========  ======  =====  ======  ========  =======  =======  ==========  =======
+Domain      Chains  Flops  Pulses  Compared  Unknown  Changed  Mismatches  Seconds
+==========  ======  =====  ======  ========  =======  =======  ==========  =======
+``clk_fl``  10      7,903  2 / 2   11,377    528      2,660    0           463
+``clk_lk``  5       3,842  2 / 2   11,738    167      1,402    0           468
+==========  ======  =====  ======  ========  =======  =======  ==========  =======
 
-Compared counts the flops of all 16 chains whose prediction is known,
-because the flops of the other domains must keep their loaded values.
-Changed counts the compared flops that the capture changed. Seconds add
-the run times of the domain's capture and prediction simulations, which
-run in parallel. ``make capture-sim-case`` on the same netlist failed as it
-must, with 2 mismatches in ``clk_fl``.
+Pulses are the edges of the domain's clock at its flops in the capture
+and in the prediction. Compared counts the flops of all 16 chains whose
+prediction is known, because the flops of the other domains must keep
+their loaded values. Changed counts the compared flops that the capture
+changed. Seconds add the run times of the domain's capture and prediction
+simulations, which run in parallel. Every sampled flop saw one edge per
+``scan_clk`` pulse in the load and the unload. ``make capture-sim-case``
+on the same netlist failed as it must, with 2 mismatches in ``clk_fl``
+(the synchronizer itself and ``u_reg_bridge_fl.acknowledge``).
+
+With the gate of ``u_occ_fl`` held open in a copy of the same netlist,
+the check failed on 19 capture pulses, 4 prediction pulses and 3,955
+fabric edges in a load of 791 ``scan_clk`` pulses.
+
+On R05 at commit f68ed95, with the earlier controller and a prediction of
+two port edges, the check passed with 10,941 and 11,597 bits compared in
+the fabric and link captures.
