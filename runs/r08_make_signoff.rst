@@ -146,15 +146,19 @@ clock-check       fail    clk_fl skew 96.1 ps at SS and 81.6 ps at FF against
 model-check       fail    fl_tx_data[78] clock-to-output: model 279.6 ps
                           against flat 287.9 ps at FF, 461.6 against 468.1 at
                           SS; every other figure within 5 ps
-capture-sim       fail    0 of 2 pulses in the capture run and in the
-                          prediction, in both domains; no bit compared
+capture-sim       fail    2 of 2 pulses in the capture run but none in the
+                          prediction, in both domains; 3,188 (clk_fl) and
+                          1,569 (clk_lk) mismatches
 ================  ======  ====================================================
 
 The clock-check skew runs from ``u_us_half_crc_gen.beat_data[192]``
 (earliest) to ``u_ds_repack.slot_data[1139]`` (latest). The capture
 simulation was written on R05's netlist and ran on the rebuilt controllers
-here for the first time; why no pulse reached the flops is not yet
-traced.
+here for the first time. The table first gave no pulses in either run;
+the log, read again later, shows two capture pulses and none in the
+prediction, whose two port edges the rebuilt controller does not pass (it
+takes ``scan_mode`` through two flops of that clock). The harness was
+corrected afterwards and passes on this netlist, see run R09.
 
 Release run
 -----------
