@@ -199,6 +199,48 @@ Plan findings
        array, and each synthesized register carries its RTL bit number
        (3,072 of 3,072 traced to their staging bits).
      - sign-off ``rtl``, ``equiv`` and ``gatesim`` on run R08
+   * - R21
+     - Netlist simulation from the all-ones start failed every run at
+       5.5 ns (``fl_rx_ready`` high while the fabric domain is in reset)
+       since the clock controllers were rebuilt (run R08).
+     - medium
+     - The RTL fails the same way under Verilator's all-ones start, so the
+       netlists were not at fault. From all ones the controller's
+       ``scan_mode`` synchronizer holds the clock gate shut for two edges,
+       so the domain's clock starts on the third port edge, as the
+       specification allows a controller from any start state, and the
+       reset reaches ``fl_rx_ready`` on the sixth. The bench held the
+       power-up reset to the bound of a running clock (five edges). It now
+       adds the controller's three start edges to the power-up reset only,
+       and the specification states the power-up case.
+     - sign-off ``gatesim`` (24 of 24 items on R08's netlists); bench, 24
+       RTL runs from the all-ones and a random start
+   * - R22
+     - The ECO stage's shift view read worst hold -14.3 ps where sign-off
+       read -31.6 ps, on other endpoints.
+     - high
+     - The kit's clock gate views condition the falling ``CLK`` to
+       ``GCLK`` arc on ``ENA + !ENA SE``. With ``scan_en`` held at 1 in
+       shift, OpenSTA then passes no clock edge through any functional
+       clock gate, and every register behind one goes untimed. Sign-off
+       reads copies without that condition. The ECO reads copies made the
+       same way (``build/views/gates``, by the Makefile), and then agrees
+       with sign-off to the tenth of a picosecond before repair.
+     - ECO log of run R09 (shift before repair: -31.6 ps)
+   * - R23
+     - The at-speed capture simulation found no capture pulse in its
+       prediction on the rebuilt controllers, so it compared nothing
+       useful (run R08).
+     - medium
+     - The prediction gave two edges straight from the port after
+       ``scan_mode`` fell, which the rebuilt controller does not pass,
+       since it takes ``scan_mode`` through two flops of that clock. It now
+       gives four port edges, of which the controller passes the third and
+       fourth. The harness powers up in test mode with ``scan_en`` rising
+       after eight cycles, and counts the shift edges of each domain. The
+       scan test procedure was corrected to match.
+     - make capture-sim (R08's netlist: 2 of 2 pulses, 11,377 and 11,738
+       bits compared, no mismatch); make capture-sim-case
    * - S1
      - Cancel and rollback missed slots already in the downstream message
        queue when the link was loaded.
