@@ -762,7 +762,10 @@ covers one mode (``func`` or ``capture``) at one corner (SS, TT or FF) and
 is written by ``write_timing_model`` in a session of its own, with that
 corner's libraries and the extracted parasitics. The model's constraints are
 the mode's own without the port drivers and loads, which the top supplies
-from its netlist. Data inputs get a 20 ps transition instead.
+from its netlist. Data inputs get a 20 ps transition instead. The
+clock-to-output tables are timed in the flat block at seven loads added at
+the port, so they include the resistance of the port net, which
+``write_timing_model``'s own tables leave out.
 
 Three differences from the flat block must be covered at the top. The
 models hold no derates, so setup and hold lack the block's 5%. Each output
@@ -781,7 +784,8 @@ Two checks hold the views to the block:
    * - ``make model-check``
      - the interface ports of the ``func`` models at SS and FF, timed flat
        and through the model, within 5 ps
-     - pass on the R05 database
+     - pass on the R08 database, with the clock-to-output tables timed
+       flat
    * - sign-off ``rebuilt``
      - the committed models and abstract with the ones that ``make views``
        built, through the ``[[rebuilt]]`` entries of the sign-off

@@ -35,10 +35,11 @@ views-update: views
 # Model constraints
 # The mode's SDC without the port drivers and loads. write_timing_model
 # counts a clock port's driving cell into every arc and a data port's into
-# that port's setup and hold, and adds the output load to clock-to-output
-# on top of its load table, so drivers and loads are left to the top. Data
-# inputs keep a 20 ps transition instead, as the SDC's BUFx4 driver gives on
-# a short port net at SS, so that the first cells inside see a real edge.
+# that port's setup and hold, so drivers are left to the top. It sets output
+# loads aside by itself, and model.tcl times the outputs at loads of its own.
+# Data inputs keep a 20 ps transition instead, as the SDC's BUFx4 driver
+# gives on a short port net at SS, so that the first cells inside see a real
+# edge.
 VIEWS_PORT_ENVIRONMENT := ^set_driving_cell .*\[all_inputs\]$$|^set_load .*\[all_outputs\]$$
 
 $(HANDOFF)/%_model.sdc: $(PROJECT_DIR)/flow/sdc/%.sdc $(VIEWS_SOURCE)/views.mk
