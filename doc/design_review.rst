@@ -226,7 +226,7 @@ Plan findings
        reads copies without that condition. The ECO reads copies made the
        same way (``build/views/gates``, by the Makefile), and then agrees
        with sign-off to the tenth of a picosecond before repair.
-     - ECO log of run R09 (shift before repair: -31.6 ps)
+     - ECO log of run R10 (shift before repair: -31.6 ps)
    * - R23
      - The at-speed capture simulation found no capture pulse in its
        prediction on the rebuilt controllers, so it compared nothing
