@@ -158,7 +158,7 @@ here for the first time. The table first gave no pulses in either run;
 the log, read again later, shows two capture pulses and none in the
 prediction, whose two port edges the rebuilt controller does not pass (it
 takes ``scan_mode`` through two flops of that clock). The harness was
-corrected afterwards and passes on this netlist (``doc/scan_test.rst``, section "Results"), and on the ECO result of run R10.
+corrected afterwards and passes on this netlist (*Barasat-FLC scan test*, section "Results of R08"), and on the ECO result of run R10.
 
 Release run
 -----------
