@@ -98,3 +98,23 @@ of the fast and slow corners. Each run has its record beside this file.
      - 0 (69 windows)
      - 74,259 cells without fill (49,429 synthesized); cell area 10,177
      - r08_make_signoff.rst
+   * - R09
+     - 7348c67, 47fae96 (scan order) on R08's placement
+     - clock tree stage: port buffers, scan order by hold skew
+     - +32.1 after repair (placement estimate)
+     - 0
+     - +5.9 after repair; 5,506 hold buffers (7,377 before the scan order)
+     - 
+     - 
+     - 
+     - r09_clock_tree_probe.rst
+   * - R10
+     - 0015820 to 1a586ad (``make eco``) on R08
+     - ECO repairs in shift, func, capture; route not yet clean
+     - +16.0 (func SS, unchanged)
+     - 
+     - +5.0 (shift), +5.1 (func), +3.1 (capture) before routing
+     - 
+     - 
+     - +367 cells
+     - r10_eco.rst
