@@ -94,7 +94,7 @@ final: route
 # GDS steps run on its result as usual, which is copied back beside the
 # source as 6_eco.odb, .gds, .v, .spef and .sdc. A route that stops on
 # DRT-1231 (no access point) runs again with the nets of those pins routed
-# afresh, at most three times.
+# afresh, at most five times, since R10 stopped three times.
 ECO_VARIANT := $(FLOW_VARIANT)_eco
 ECO_RESULTS := $(FLOW_WORK)/results/asap7/barasat_flc/$(ECO_VARIANT)
 ECO_LOGS := $(FLOW_WORK)/logs/asap7/barasat_flc/$(ECO_VARIANT)
@@ -124,14 +124,14 @@ $(FLOW_RESULTS)/6_eco.odb: $(FLOW_RESULTS)/6_final.odb $(PROJECT_DIR)/flow/eco.t
 	    $(ORFS_ECO) run RUN_SCRIPT=$(PROJECT_DIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_eco_$$step || exit 1; \
 	  input=$(ECO_RESULTS)/6_eco_$$step.odb; buffers=0; \
 	done; \
-	for round in 1 2 3; do \
+	for round in 1 2 3 4 5; do \
 	  $(ECO_ENV) ECO_STEP=route ECO_INPUT=$$input \
 	    $(ORFS_ECO) run RUN_SCRIPT=$(PROJECT_DIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_eco_route && break; \
 	  cp $(ECO_LOGS)/6_eco_route.log $(ECO_LOGS)/6_eco_route_round$$round.log; \
 	  grep -o 'DRT-1231\] Pin [^ ]*' $(ECO_LOGS)/6_eco_route.log | cut -d' ' -f3 \
 	    >> $(ECO_RESULTS)/blocked_pins.txt || { echo "FAIL: ECO route stopped, and not on DRT-1231"; exit 1; }; \
 	  echo "ECO route round $$round stopped on DRT-1231: $$(wc -l < $(ECO_RESULTS)/blocked_pins.txt) pins to route afresh"; \
-	  test $$round -lt 3 || { echo "FAIL: ECO route still blocked after three rounds"; exit 1; }; \
+	  test $$round -lt 5 || { echo "FAIL: ECO route still blocked after five rounds"; exit 1; }; \
 	done
 	$(ORFS_ECO) do-6_report do-gds
 	for kind in gds v spef sdc odb; do cp $(ECO_RESULTS)/6_final.$$kind $(FLOW_RESULTS)/6_eco.$$kind; done
