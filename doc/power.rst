@@ -1,14 +1,15 @@
 Barasat-FLC power and IR drop
 =============================
 
-Barasat-FLC draws about 88 mW in ``func`` at TT (0.7 V, 25 C), of which
+Barasat-FLC draws about 85 mW in ``func`` at TT (0.7 V, 25 C), of which
 42 mW are the 22 SRAMs: the sign-off limits load each 1R1W macro with
 2.0 mW and each single-port macro with 1.5 mW at full rate, because their
 Liberty views carry no power. The logic, clock trees included, takes the
-other 46 mW. Supply comes from bumps on a 40 um grid for each rail, which
+other 43 mW. Supply comes from bumps on a 40 um grid for each rail, which
 feed the M9 straps under their 16 um pads (*Barasat-FLC specification*,
-section "Floorplan"). The figures below are those of run R05 and are
-reproduced by ``make power-modes`` (see "Reproducing the figures").
+section "Floorplan"). The figures below are those of run R08, the latest
+routed run with a complete sign-off, and come from ``make power-modes`` on
+its final database (see "Reproducing the figures").
 
 Power by mode
 -------------
@@ -26,41 +27,41 @@ Power by mode
    * - func
      - TT
      - workload average
-     - 45.74
-     - 42.16
-     - 87.90
-     - sign-off's ``power`` check of R05
+     - 42.65
+     - 42.15
+     - 84.80
+     - sign-off's ``power`` check of R08
    * - shift
      - TT
      - average while shifting
-     - 18.18
+     - 16.62
      - 4.20
-     - 22.38
-     - ``make power-modes``
+     - 20.82
+     - ``make power-modes`` on R08
    * - shift
      - SS
      - average while shifting
-     - 15.47
+     - 14.14
      - 4.20
-     - 19.67
-     - ``make power-modes``
+     - 18.34
+     - ``make power-modes`` on R08
    * - capture
      - TT
      - one 1 ns pulse
-     - 162.66
+     - 151.09
      - 42.00
-     - 204.66
-     - ``make power-modes``
+     - 193.09
+     - ``make power-modes`` on R08
    * - capture
      - TT
      - average over a load and capture
      - 
      - 
-     - 22.41
-     - ``make power-modes``
+     - 20.84
+     - ``make power-modes`` on R08
 
-For the switch's sixteen copies this gives 1.41 W in ``func``, 0.36 W in
-``shift``, and 3.27 W for the length of a pulse if all copies capture
+For the switch's sixteen copies this gives 1.36 W in ``func``, 0.33 W in
+``shift``, and 3.09 W for the length of a pulse if all copies capture
 together.
 
 The ``func`` figure is sign-off's own. Its activity comes from the bench
@@ -73,8 +74,8 @@ half at each ``scan_clk`` edge (10 ns), as random scan data does, and the
 16 ``scan_in`` pins toggle at the same rate. The functional logic behind
 the flops then toggles too, and its activity is what OpenSTA propagates
 from the flop outputs. Every pin of a clock network is set to its clock's
-rate: ``scan_clk`` reaches the 11,597 scan flops and the SRAMs, and
-``clk_fl`` and ``clk_lk`` run at 1 GHz only up to the four controller flops
+rate: ``scan_clk`` reaches the 11,905 scan flops and the SRAMs, and
+``clk_fl`` and ``clk_lk`` run at 1 GHz only up to the six controller flops
 of each domain. The functional data inputs are held. Each SRAM draws its
 full-rate load scaled by 100 MHz over 1 GHz, and its read data toggles like
 flop data.
@@ -83,28 +84,31 @@ In ``capture`` the same rule applies at the pulses' rate: the flops of
 ``clk_fl`` and ``clk_lk`` change with probability one half at each 1 ns
 pulse, and the SRAMs draw their full-rate load. Every clock branch is
 counted as pulsing, gated branches included, so the per-pulse figure is an
-upper bound. The clock trees take 22.67 mW of it, against 13.12 mW in
+upper bound. The clock trees take 22.47 mW of it, against 13.04 mW in
 ``func`` with the workload's clock gating.
 
 Capture window
 --------------
 
 A pattern is loaded in as many ``scan_clk`` cycles as the longest chain
-has flops, which is 768 (the five ``clk_lk`` chains). One more ``scan_clk``
-cycle holds the launch and capture pulses, and the block only leaks for
-the rest of it. Over that window of 769 cycles (7,690 ns) the energy is
+has flops, which is 791 in R08 (three of the ten ``clk_fl`` chains). One
+more ``scan_clk`` cycle holds the launch and capture pulses, and the block
+only leaks for the rest of it. Over that window of 792 cycles (7,920 ns)
+the energy is
 
-   768 x 10 ns x 22.38 mW + 2 x 1 ns x 204.66 mW + 8 ns x 0.16 mW = 172.3 nJ
+   791 x 10 ns x 20.82 mW + 2 x 1 ns x 193.09 mW + 8 ns x 0.11 mW = 165.1 nJ
 
-which averages to 22.41 mW. The pulses themselves add only 0.41 nJ, so the
-tester's average is the shift figure, while the supply sees 205 mW for the
+which averages to 20.84 mW. The pulses themselves add only 0.39 nJ, so the
+tester's average is the shift figure, while the supply sees 193 mW for the
 2 ns of the pulses.
 
 Static IR drop
 --------------
 
 The drop is the worst node of each rail at TT, with the power of the mode
-spread over the instances as above.
+spread over the instances as above. Sign-off's ``ir`` check judges
+``func`` only, so the ``shift`` and ``capture`` rows have no sign-off
+figure beside them.
 
 .. list-table::
    :header-rows: 1
@@ -117,40 +121,43 @@ spread over the instances as above.
      - Sign-off
    * - func
      - VDD
-     - 87.90
+     - 84.80
      - 14.80
      - 2.11
      - 2.13% (14.9 mV)
    * - func
      - VSS
-     - 87.90
-     - 13.20
-     - 1.89
-     - 1.97% (13.8 mV)
+     - 84.80
+     - 12.30
+     - 1.76
+     - 1.84% (12.9 mV)
    * - shift
      - VDD
-     - 22.38
-     - 6.25
-     - 0.89
+     - 20.82
+     - 7.11
+     - 1.02
      -
    * - shift
      - VSS
-     - 22.38
-     - 7.44
-     - 1.06
+     - 20.82
+     - 9.06
+     - 1.29
      -
    * - capture, one pulse
      - VDD
-     - 204.66
-     - 47.80
-     - 6.83
+     - 193.10
+     - 50.90
+     - 7.27
      -
    * - capture, one pulse
      - VSS
-     - 204.66
-     - 57.60
-     - 8.23
+     - 193.10
+     - 61.20
+     - 8.74
      -
+
+All rows are run R08, and the sign-off column is sign-off's ``ir`` check
+of R08.
 
 The sign-off limit of 2.5% per rail applies to ``func`` and is met there,
 and ``shift`` stays well below it. The capture figure is the static drop
@@ -164,7 +171,7 @@ table, as sign-off's ``ir`` check feeds it: every point becomes a 1.6 um
 square pin on the M9 strap below it, and the net's own full-height M9 pins
 are turned into plain strap wires first, so that they do not feed the
 straps end to end. In ``func`` the instance power is sign-off's own table
-of R05 with the SRAM loads added, so the two analyses differ only in the
+of R08 with the SRAM loads added, so the two analyses differ only in the
 grid's resistance. M8 and M9 take the values of the flow's final stage
 (8.4 and 8.9 mohm per um, which are 0.336 and 0.356 ohm per square), while
 sign-off uses the kit's 0.401 ohm per square on both. That explains why
@@ -182,16 +189,27 @@ Reproducing the figures
 -----------------------
 
 ``make power-modes`` runs on the project's own build by default: the
-flow's ``6_final.odb`` and ``6_final.spef``, sign-off's output under
+flow's final database and parasitics of ``STAGE`` (``6_eco`` unless
+``STAGE=final`` is given), sign-off's output under
 ``build/signoff/barasat_flc`` and the checkout's constraints. Another run is
 given with ``POWER_RESULTS`` (the flow's results folder), ``POWER_SPEF``
 (a ``%s`` stands for the corner), ``POWER_SIGNOFF_DIR`` and ``POWER_RUN``.
-The figures above come from R05's results, its sign-off parasitics
-(``%s.spef``) and its sign-off output, with ``POWER_SDC_COMMIT=6170aa6``
-and ``POWER_RUN=R05``. R05 was built before the controllers' output cell
-was renamed ``u_clock_out``, so the constraints of the checkout name cells
-that its database lacks, and those of its own sign-off commit are used.
-``make power-modes-update`` copies the table into ``views/power_modes.txt``.
+``POWER_SDC_COMMIT`` takes the constraints of an earlier commit for a run
+built before they last changed.
+
+The figures above were made in a build whose flow results and sign-off
+output are those of R08, with::
+
+    make power-modes-update STAGE=final POWER_RUN=R08
+
+R08 has no ECO database, so ``STAGE=final`` takes its ``6_final.odb`` and
+``6_final.spef``. That extraction is the flow's own, and it equals
+sign-off's SS, TT and FF parasitics but for their date line, so it serves
+both corners. The constraints of the checkout are used as they are, since
+they have not changed since R08's stages were built. The load length is
+the target's default of 791 cycles, R08's longest chain. The case failed
+as it must, and the target passed. ``make power-modes-update`` copies the
+table into the committed power table of the hand-off views.
 
 The target fails when a file is missing, a session does not finish, a
 constraint names an object that the database lacks, a report or a line of
