@@ -2,7 +2,7 @@ Barasat-FLC scan test
 =====================
 
 Every flop of Barasat-FLC outside the two clock controllers is a scan flop
-(``SDFHx1`` to ``SDFHx3``), 11,597 in run R05. The flow stitches them into
+(``SDFHx1`` to ``SDFHx3``), 11,905 in run R08. The flow stitches them into
 16 chains from ``scan_in[i]`` to ``scan_out[i]``, and each chain holds the
 flops of one clock domain only. The fast domains are captured at speed,
 one domain per pattern, by their on-chip clock controllers (``u_occ_fl``,
@@ -14,20 +14,24 @@ Chains
 
 ``make chain-map`` writes the chain map that sits beside this page. It
 gives each chain's ports, domain, clock and length, and its flops in order
-from ``scan_in`` with the inverters of every hop. The map of R05 reads:
+from ``scan_in`` with the inverters of every hop. The map of R08, made by
+``make chain-map STAGE=final`` from its final netlist, reads:
 
 ===========  ========  ===========  ======  ===============
 Chains       Domain    Clock        Flops   Flops a chain
 ===========  ========  ===========  ======  ===============
 0 to 4       link      ``clk_lk``   3,842   768 or 769
-5, 7 to 15   fabric    ``clk_fl``   7,595   759 or 760
-6            register  ``clk_reg``  160     160
+5            register  ``clk_reg``  160     160
+6 to 15      fabric    ``clk_fl``   7,903   790 or 791
 ===========  ========  ===========  ======  ===============
 
+In R05 the register chain was chain 6, and the fabric chains held 759 or
+760 flops.
+
 The SDFH flops have only a QN output, so every flop inverts the bit it
-shifts. No chain of R05 has an inverter between flops, so a bit comes out
+shifts. No chain of R08 has an inverter between flops, so a bit comes out
 of a chain inverted when the chain's length is odd. The longest chain sets
-the shift length at 769 cycles. A shorter chain gets padding bits first,
+the shift length at 791 cycles. A shorter chain gets padding bits first,
 and they fall out of its end. The controller flops (two-flop
 synchronizers for ``scan_en`` and ``scan_mode`` and the pulse counter,
 six flops each) are plain flops and stay off the chains, because shifting
@@ -63,7 +67,7 @@ Shift
 ``scan_clk`` runs at 100 MHz with a 50% duty cycle. The tester changes
 ``scan_in`` 1 ns after the falling edge of ``scan_clk`` and strobes
 ``scan_out`` 1 ns before the rising edge. ``scan_en`` changes only while
-``scan_clk`` is low. A load takes 769 cycles (7.69 us), and the unload of
+``scan_clk`` is low. A load takes 791 cycles (7.91 us), and the unload of
 one pattern is the load of the next. The last flop of every chain is on
 ``scan_out`` as soon as ``scan_en`` rises, so the first strobe comes
 before the first rising edge of the unload.
@@ -106,11 +110,11 @@ Step     ``scan_en``  ``scan_clk``  ``clk_fl``         ``clk_lk``   Length
 Setup    0            low           running            running      at least four cycles of both
                                                                     fast clocks after ``scan_mode``
                                                                     rises, once per test
-Load     1            769 pulses    running            running      7.69 us
+Load     1            791 pulses    running            running      7.91 us
 Stop     1            low           running            held low     at least one ``clk_lk`` cycle
 Capture  0            low           two pulses reach   held low     2 ``scan_clk`` periods (20 ns,
                                     the flops                       20 ``clk_fl`` cycles)
-Unload   1            769 pulses    running            may restart  7.69 us, with the next load
+Unload   1            791 pulses    running            may restart  7.91 us, with the next load
 =======  ===========  ============  =================  ===========  ==============================
 
 ``scan_en`` falls and rises while ``scan_clk`` is low. The interface
@@ -118,7 +122,7 @@ Unload   1            769 pulses    running            may restart  7.69 us, wit
 functional cycles with ``scan_en`` low, because the pulses can start as
 late as the fourth cycle. Two ``scan_clk`` periods give 20 cycles, so the
 tester needs no knowledge of the fast clock's phase. A pattern takes
-7.71 us in all, with load and unload overlapped.
+7.93 us in all, with load and unload overlapped.
 
 A register-domain pattern is a slow capture. ``scan_en`` falls, one
 ``scan_clk`` pulse captures, and ``scan_en`` rises, with both fast clocks
