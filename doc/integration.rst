@@ -6,21 +6,22 @@ the switch's 256-byte flits into a CXL 2 device's 68-byte flits and back.
 The switch places sixteen copies, one for each downstream port. This page
 gives what the chip needs to place, connect, time, power and test a copy.
 
-The figures of this page come from run R05 (stages at
-commit 3c3b60f, sign-off and the own checks at 6170aa6, views at 17fe876).
-Run R08 has since been routed and signed off (``SIGNOFF FAIL``;
-``runs/r08_make_signoff.rst``); its figures are in the README's table and
-its views are the ones under ``views/``, but the tables of this page have
-not yet been brought to R08 and still give R05's figures. Each figure stands once, in a
-table with its run, so that a new run changes one row. The block is not
-signed off. Sign-off of R05 read ``SIGNOFF FAIL``, and ``SIGNOFF OPEN`` once
-its misses were listed as pending. They stand under `Open items`_.
+The figures of this page come from run R08, the latest routed run with a
+complete sign-off (stages at commit 97a752c, sign-off, the own checks and
+the views at 6e67934, the timing models written again at efa20c4). Each
+figure stands once, in a table with its run, so that a new run changes one
+row. The block is not signed off. Sign-off of R08 read ``SIGNOFF FAIL``, on
+hold in ``shift`` and at FF, on the unbuffered fast clock ports and on the
+netlist simulation from the all-ones start. The last passes on R08's
+netlists with the corrected bench (*Barasat-FLC design review*, finding
+R21). The other misses stand under `Open items`_.
 
 Outline and pins
 ----------------
 
 The outline is fixed in the flow's floorplan settings, so a later run
 cannot move it. Coordinates are in um from the die's south-west corner.
+The outline below is R08's, which is also R05's.
 
 .. list-table::
    :header-rows: 1
@@ -40,6 +41,10 @@ cannot move it. Coordinates are in um from the die's south-west corner.
      - (221.886, 138.51)
      - 218.43 x 136.35 um
      - 29,783 um2
+
+The routed block of R08 holds 74,259 cells without fill, 18,875 of them
+timing repair buffers, and 22 SRAM macros. Its 11,917 registers are the
+11,905 scan flops and the six flops of each clock controller.
 
 Signal pins stand on three edges and none on the east edge. Each is a
 24 x 240 nm shape at the die edge, on M5 on the north and south edges and
@@ -67,9 +72,10 @@ track grid. The pitch therefore alternates between two track counts.
      - 118
      - 1.152 or 1.2 um
 
-Positions are pin centres as written in the abstract of run R05. On the
-north and south edges they are x coordinates, on the west edge y
-coordinates. A bus is listed in pin order, so ``fl_rx_data[255:0]`` places
+Positions are pin centres as written in the abstract of run R08. Every
+pin stands where it stood in R05, and the counts and pitches above are
+unchanged. On the north and south edges they are x coordinates, on the
+west edge y coordinates. A bus is listed in pin order, so ``fl_rx_data[255:0]`` places
 bit 255 furthest west. Note that each data bus on the north and south edges
 runs away from the clock pin in the middle, bit 0 nearest to it.
 
@@ -320,7 +326,18 @@ flops of the functional clock each (``u_sync_scan_mode``,
 the domain sees only whole clock pulses. The controller flops have no reset
 and stay off the scan chains. They settle within three cycles from any
 state, which is the reason for the four-cycle wait before ``scan_en``
-rises.
+rises. The controllers were rebuilt in this form after R05.
+
+In R08 each fast clock port drives its controller's clock gate and six
+flops directly, with no buffer between, because the flow takes the clock
+tree builder's buffers off the port nets. R08's sign-off failed its
+electrical ``port_buffers`` item and its ``clocks`` tree items on that. The flow now
+puts one ``BUFx12f_ASAP7_75t_SL`` beside each controller's gate at the
+clock tree stage, driven by the port and driving the gate and the six
+flops, so that the port sees a single input. R08's database does not have
+that buffer. Its views therefore show each fast clock port loaded by the
+gate and six flops, and the insertion figures and arrivals below lack the
+buffer's delay.
 
 The register domain has no controller. Its mux (``u_clock_mux_reg``, an
 AO22) selects ``clk_reg`` or ``scan_clk`` by ``scan_mode`` without
@@ -329,6 +346,72 @@ synchronizers, so both inputs must be low whenever ``scan_mode`` changes.
 The capture sequence, edge by edge, and the timing of the fall of
 ``scan_en`` are given in *Barasat-FLC specification*, section "Clocks,
 resets and modes".
+
+Clock trees
+~~~~~~~~~~~
+
+The project's own clock check (``make clock-check``) times R08's routed
+trees from each clock port to the registers, with the routed parasitics.
+The fast clocks give the same figures in ``func`` and ``capture``.
+"From the controller" is the latest register's arrival less that of the
+controller's output.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - From the port (ps)
+     - From the controller (ps)
+     - Skew (ps)
+   * - ``clk_fl``
+     - SS
+     - 315.0 to 411.1
+     - 315.4
+     - 96.1
+   * - ``clk_fl``
+     - FF
+     - 191.6 to 273.2
+     - 222.4
+     - 81.6
+   * - ``clk_lk``
+     - SS
+     - 295.8 to 331.7
+     - 241.9
+     - 35.9
+   * - ``clk_lk``
+     - FF
+     - 177.2 to 213.6
+     - 166.5
+     - 36.4
+   * - ``clk_reg``
+     - SS
+     - 327.9 to 335.0
+     -
+     - 7.1
+   * - ``clk_reg``
+     - FF
+     - 202.7 to 212.2
+     -
+     - 9.4
+   * - Target
+     -
+     - 420 at the latest register
+     - 350
+     - 80 within ``clk_fl`` and ``clk_lk``
+
+The skew of ``clk_fl`` misses its target at both corners (see
+`Open items`_). The narrowest phase at the flops of a fast clock is
+474.6 ps low (``clk_fl``, ``capture``, FF), against 450 ps. Sign-off's
+``clocks`` check of R08 held the port registers, which the budgets below
+time, within 14.7 ps (``clk_fl``) and 16.9 ps (``clk_lk``) of their mean
+arrival at SS, against 50 ps, and the clock slew at the flops to 55.8 ps
+at TT, against 60 ps.
+
+The port buffer's delay is not in these figures. On the placement estimate
+of run R09 it put the fabric flops 7.4 ps later from the port than R08's
+estimate did, which would leave about 1.5 ps of the 420 ps at SS. No
+routed run with the buffer has been timed yet.
 
 Test controller
 ~~~~~~~~~~~~~~~
@@ -348,14 +431,26 @@ does.
      - Result
      - Run
    * - Scan shift through every chain, final netlist (``make scan-sim``)
-     - 16 chains, 11,597 flops, no lost or flipped bit
-     - R05
+     - 16 chains, 11,905 flops, no lost or flipped bit
+     - R08
    * - Controller pulses, synthesized netlist (``make occ-sim``)
-     - exactly two pulses per capture, 20 runs over both controllers
-     - R05
+     - exactly two pulses per capture, no phase under 450 ps across a mode
+       change, 36 runs over both controllers
+     - R08
+   * - At-speed capture per domain, final netlist (``make capture-sim``)
+     - 2 of 2 pulses in capture and prediction, 11,377 bits compared in
+       ``clk_fl`` and 11,738 in ``clk_lk``, no mismatch
+     - R08 netlist, at commit 2d86bd6
+   * - Fall of ``scan_en`` at every scan flop and clock gate
+       (``make scan-en-check``)
+     - 426.8 ps at worst (``u_occ_fl``, SS), against 1,750 ps
+     - R08
 
-The length of each chain is printed by ``make scan-sim`` but was not kept
-in the record of R05.
+The chains of R08 hold 768 or 769 flops in the link domain (chains 0 to
+4), 160 in the register domain (chain 5) and 790 or 791 in the fabric
+domain (chains 6 to 15), so a load takes 791 ``scan_clk`` cycles. The
+chain map and the tester's sequence are given in *Barasat-FLC scan test*,
+sections "Chains" and "Capture".
 
 The test controller drives the pins as follows. The rules are those of
 *Barasat-FLC interface*, section "Test modes", and the block's timing
@@ -476,6 +571,11 @@ the reference and settles at least its maximum delay before the reference
 of the next edge. For example, a fabric output settles within 600 ps of the
 reference.
 
+The budgets of ``func`` and ``capture`` are those of the budget file of
+the committed views, which repeats the mode constraints as signed off in
+R08. ``shift`` has no model, so its budgets stand only in the shift
+constraints.
+
 .. list-table::
    :header-rows: 1
 
@@ -505,13 +605,25 @@ reference.
      - 0 to 5,000
    * - Register
      - ``reg_*``
-     - ``shift``, ``capture``
+     - ``capture``
      - ``scan_clk``
      - 0 to 5,000
      - 0 to 5,000
    * - Scan
      - ``scan_in``, ``scan_out``
-     - ``shift``, ``capture``
+     - ``capture``
+     - ``scan_clk``
+     - 0 to 4,000
+     - 0 to 4,000
+   * - Register
+     - ``reg_*``
+     - ``shift``
+     - ``scan_clk``
+     - 0 to 5,000
+     - 0 to 5,000
+   * - Scan
+     - ``scan_in``, ``scan_out``
+     - ``shift``
      - ``scan_clk``
      - 0 to 4,000
      - 0 to 4,000
@@ -532,7 +644,9 @@ The top finds the reference of each clock in the budget file of the views
 (*Hand-off views of barasat_flc*, section "Budget"), which gives the mean
 arrival from the block's clock pin at each corner. Adding it to a budget
 gives the window at the block's clock pin. The arrivals are those of the
-model runs on the R05 database, with the constraints' derates.
+model runs on the R08 database, with the constraints' derates. R08 has no
+port buffer on ``clk_fl`` and ``clk_lk``, so a run with the buffer moves
+their references by its delay.
 
 .. list-table::
    :header-rows: 1
@@ -544,40 +658,43 @@ model runs on the R05 database, with the constraints' derates.
      - FF (ps)
    * - ``func``
      - ``clk_fl``
-     - 349.3
-     - 266.3
-     - 222.7
+     - 303.4
+     - 232.4
+     - 195.1
    * - ``func``
      - ``clk_lk``
-     - 301.6
-     - 227.5
-     - 188.8
+     - 270.3
+     - 203.7
+     - 168.7
    * - ``func``
      - ``clk_reg``
-     - 334.7
-     - 256.1
-     - 215.3
+     - 294.6
+     - 224.8
+     - 188.4
    * - ``capture``
      - ``clk_fl``
-     - 434.1
-     - 322.7
-     - 263.2
+     - 303.0
+     - 232.0
+     - 194.8
    * - ``capture``
      - ``clk_lk``
-     - 367.5
-     - 271.2
-     - 220.3
+     - 270.0
+     - 203.4
+     - 168.4
    * - ``capture``
      - ``scan_clk``
-     - 413.1
-     - 312.8
-     - 259.5
+     - 452.8
+     - 343.6
+     - 287.1
 
-In ``capture`` the fast clocks arrive later than in ``func``, so the switch
-times its capture paths across the fabric and PHY ports with the capture
-models. ``shift`` has no model, and the budget file gives no ``scan_clk``
-arrival for it, so the reference of the shift budgets is not yet available
-to the top.
+With the rebuilt controllers the functional clock passes the same two
+cells in ``func`` and ``capture``, so the fast clocks arrive within 0.4 ps
+of each other in the two modes. In ``capture`` the register domain runs on
+``scan_clk``, which arrives 158.2 ps later at SS than ``clk_reg`` does in
+``func``. The switch times its capture paths across the block's ports with
+the capture models. ``shift`` has no model, and the budget file gives no
+``scan_clk`` arrival for it, so the reference of the shift budgets is not
+yet available to the top.
 
 Crossings
 ---------
@@ -718,10 +835,13 @@ The bump grid starts a quarter pitch (10 um) from the core's lower-left
 corner. The die is not a whole number of bump pitches wide or tall, so
 copies placed side by side at the die's size do not share one bump grid.
 
-Sign-off of R05 judged static IR drop on the routed design, with the
+Sign-off of R08 judged static IR drop on the routed design, with the
 activity of the bench's workload run in ``func`` at TT and the SRAM power
-of the specification. The drop is counted from the feed points, so the
-package and bumps are not included. Dynamic drop is not measured.
+of the specification. ``make power-modes`` gave the power and static drop
+of ``shift`` and ``capture`` on R08's final database, as
+*Barasat-FLC power and IR drop* describes. The drop is counted from the
+feed points, so the package and bumps are not included. Dynamic drop is not
+measured.
 
 .. list-table::
    :header-rows: 1
@@ -730,20 +850,35 @@ package and bumps are not included. Dynamic drop is not measured.
      - Limit
      - Measured
      - Run
-   * - Static drop, ``VDD``
+   * - Static drop in ``func``, ``VDD``
      - 2.5% (17.5 mV)
      - 2.13% (14.9 mV)
-     - R05
-   * - Static drop, ``VSS``
+     - R08, sign-off ``ir``
+   * - Static drop in ``func``, ``VSS``
      - 2.5% (17.5 mV)
-     - 1.97% (13.8 mV)
-     - R05
-   * - Power in the IR analysis (``func``, TT, workload)
+     - 1.84% (12.9 mV)
+     - R08, sign-off ``ir``
+   * - Power in ``func``, TT, workload
      -
-     - 87.9 mW, of which 42.2 mW in the SRAMs
-     - R05
+     - 84.8 mW, of which 42.1 mW in the SRAMs
+     - R08, sign-off ``power``
+   * - Power in ``shift``, TT
+     -
+     - 20.82 mW while shifting at 100 MHz
+     - R08, ``make power-modes``
+   * - Static drop in ``shift``, ``VDD`` and ``VSS``
+     - none in sign-off
+     - 1.02% (7.11 mV) and 1.29% (9.06 mV)
+     - R08, ``make power-modes``
+   * - Power in ``capture``, TT
+     -
+     - 193.09 mW during each 1 ns pulse, 20.84 mW over a pattern
+     - R08, ``make power-modes``
 
-Power in ``shift`` and ``capture`` is not measured.
+The ``shift`` and ``capture`` figures take every flop to toggle with
+probability one half at each edge, so the capture pulse is an upper
+bound. For sixteen copies they give 0.33 W in ``shift`` and 3.09 W during
+a pulse if all copies capture together.
 
 Views
 -----
@@ -752,7 +887,11 @@ The top sees each copy through an abstract and Liberty timing models, and
 gets the layout, netlists and parasitics for its own checks. The list of
 views and the model's known differences from the flat block are given in
 *Hand-off views of barasat_flc*, sections "Timing models" and "Abstract".
-The views committed now come from R05 and are provisional.
+The views committed now come from run R08. ``make views`` wrote them from
+R08's final database, and they were committed at 6e67934 before R08's
+sign-off ran. The six timing models were then written again from the same
+database and parasitics at efa20c4, with the clock-to-output tables timed
+flat. Only those tables changed.
 
 ``make views`` writes every view from the final database of one routed run
 under ``build/handoff``, and ``make views-update`` copies the timing models,
@@ -784,87 +923,81 @@ Two checks hold the views to the block:
    * - ``make model-check``
      - the interface ports of the ``func`` models at SS and FF, timed flat
        and through the model, within 5 ps
-     - pass on the R08 database, with the clock-to-output tables timed
-       flat
+     - pass on the R08 database with the remade models, clock-to-output
+       within 0.1 ps, setup and hold within 4.5 ps. R08's own models, with
+       the tool's tables, missed by 8.4 ps at ``fl_tx_data[78]`` at FF.
    * - sign-off ``rebuilt``
      - the committed models and abstract with the ones that ``make views``
        built, through the ``[[rebuilt]]`` entries of the sign-off
        configuration
-     - not yet judged. The entries were added after R05's sign-off, which
-       read N/A.
+     - pass in R08's sign-off, 7 of 7 items, on the views committed at
+       6e67934. The remade models have not yet been through a sign-off.
 
-The ``capture`` models are not compared with the flat block.
+The ``capture`` models are not compared with the flat block. The views of
+R08 have no port buffer on ``clk_fl`` and ``clk_lk`` (see `Clock
+controllers`_).
 
 Open items
 ----------
 
-As of R05, these are not met. The flow changes meant to close several of
-them are given in *Barasat-FLC design review*, findings R16 to R20, and will
-be judged on R08.
+As of R08, these are open. Each sign-off miss stands in the pending list
+of the sign-off configuration with its figure and cause.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - Figure (R05)
-     - Reason
-   * - Setup, ``func`` and ``capture`` at SS
-     - -62.3 ps, 155 endpoints, -3.41 ns in all (``capture`` -62.2 ps, 154
-       endpoints)
-     - paths from ``ds_rx``'s beat number into the repack's ``slot_data``
-       registers. Repair worked on the global-route estimate, which was
-       70 ps optimistic on the worst 20 endpoints (run R07).
+     - Figure (R08)
+     - Reason and state
    * - Hold in ``shift``
-     - -219 ps at SS, -139 ps at TT, -101 ps at FF, 129 to 204 endpoints
-     - register-bridge data into ``clk_fl`` registers. In ``shift`` all
-       trees run from ``scan_clk``, but the register tree was balanced to
-       the fast trees from their own ports.
-   * - Output hold in ``shift``
-     - -74.3 ps at SS on ``reg_rdata``
-     - same cause as hold in ``shift``
-   * - Hold in ``capture``
-     - -45.0 ps at SS, one endpoint
-     - ``scan_in[6]`` into the register chain's head, which the flow's
-       constraints do not time
-   * - Clock slew at the flops
-     - 73.3 ps at TT at 4 pins, against 60 ps
-     - leaf nets of the repack's ``slot_data`` registers that each took a
-       flop about 35 um from its buffer, routed on M2 and M3 while the tree
-       step estimated M5 (run R07)
-   * - Slew
-     - 118 pins over 320 ps at SS, worst 388 ps
-     - repair met them on the estimate (248 to 319 ps), and routing added
-       up to 34% (run R07). The worst are scan links into the upstream
-       unpacker.
-   * - Clock insertion from the port (own check, 420 ps)
-     - ``clk_fl`` 451 ps in ``func`` and 542 ps in ``capture``, ``clk_lk``
-       470 ps in ``capture``, at SS
-     - the controllers and the wire from each clock pin take more than the
-       planned 80 to 100 ps
-   * - Fall of ``scan_en`` (own check, 1,750 ps)
-     - 2,326 ps at SS
-     - repair built the ``scan_en`` net as a chain of about 30 buffers
-       (*Barasat-FLC design review*, finding R18)
-   * - Sign-off ``rtl``
-     - 640 of 11,580 registers paired with the wrong RTL bits
-     - synthesis flattened the repack's unpacked ``slot_data`` array into
-       names that the RTL does not have. ``equiv`` and ``gatesim`` pass and
-       stand in.
+     - -31.6 ps at SS (40 endpoints), -23.0 ps at TT, -19.7 ps at FF
+     - register-domain held data into the fast domains' bank registers.
+       The ECO stage repaired it to +5.0 ps on R08's routed design (run
+       R10), and that result has not been signed off.
+   * - Hold at FF in ``func`` and ``capture``
+     - -4.9 ps on two and three scan links inside ``u_ds_crc68_gen``
+     - repaired with the shift hold by the ECO stage (run R10), not signed
+       off
+   * - A buffer at each fast clock port (sign-off ``electrical``
+       ``port_buffers`` and the ``clocks`` tree items)
+     - missed at ``clk_fl`` and ``clk_lk``
+     - each port drives its controller's gate and six flops directly. The
+       flow now puts one ``BUFx12f`` at each port (run R09), and the ECO
+       stage adds it to R08's routed design (run R10). Neither result has
+       been signed off.
+   * - Route of the ECO stage
+     - stopped three times with DRT-1231 in run R10
+     - the detailed route runs every pass over the whole design, about
+       35 minutes a pass on 12 threads, and stopped each round on an
+       untouched scan pin without an access point (SE twice, SI once). A
+       search for such pins before routing found none, so the rounds
+       remain.
+   * - Skew within ``clk_fl`` (own check, 80 ps)
+     - 96.1 ps at SS, 81.6 ps at FF
+     - the placement estimate put the fabric flops within 40 ps. Routed,
+       most came 17.6 ps earlier and the 1,061 flops under one long trunk
+       net 24.9 ps later (run R09).
+   * - Insertion from the port (own check, 420 ps)
+     - 411.1 ps at SS (``clk_fl``), met
+     - the port buffer adds about 7 ps on the placement estimate (run
+       R09), which leaves little margin
+   * - Hold buffers and route time
+     - 12,401 hold buffers, over 5,000 of them on scan links, and a
+       detailed route of 4 h 11 min on 8 threads
+     - the scan order by hold skew cut the hold buffers at the clock tree
+       stage from 7,377 to 5,506 (run R09). No route has been run with it.
    * - Reset check in four-state simulation
      - run on the synthesized netlist
-     - Icarus cannot compile the RTL
+     - Icarus cannot compile the RTL (packed array parameters and variable
+       indexes into packed 2-D arrays)
    * - Clock arrivals in ``shift``
-     - 8,057 registers not measured by the own clock check
+     - 8,313 register clock pins not measured by the own clock check
      - OpenSTA gives no arrival behind clock gates that ``scan_en`` holds
        open. Sign-off's ``clocks`` check covers them, and ``shift`` has no
        skew or insertion target.
-   * - ECO stage
-     - no database
-     - its detailed route stopped with DRT-1231 on two untouched pins (run
-       R06). The revised stage has not been run.
-   * - Sign-off ``lock``
-     - N/A
-     - the clean clone of R05 had no locked copies beside it
-   * - Exceptions in the early run
-     - the ``scan_in`` bound matches no path
-     - the early run reads the database before the chains are stitched
+   * - Timing models remade with flat-timed clock-to-output tables
+     - pass in ``make model-check`` on R08
+     - not yet through sign-off's ``rebuilt`` check
+   * - Release 1.0
+     - not made
+     - sign-off has not passed (*Barasat-FLC release notes*)
