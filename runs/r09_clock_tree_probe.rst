@@ -79,6 +79,28 @@ there. R08's routed design read 411.1 ps from the port at SS against the
 limit of 420, so the buffer leaves about 1.5 ps; run R10 measures it on
 the routed design.
 
+Global route
+------------
+
+The flow's global route ran on the new clock tree stage at 3 threads and
+was stopped during its setup repair, to leave the cores to R10's route.
+Before repair it read worse than R08 at the same point:
+
+=================================  ===========  ===========
+Global route, before repair        R08          R09
+=================================  ===========  ===========
+overflow                           0            0
+wire length                        694.5 mm     700.6 mm
+worst setup                        -124.8 ps    -173.1 ps
+worst hold                         -58.4 ps     -121.8 ps
+hold endpoints                     2,209        2,377
+=================================  ===========  ===========
+
+The longer scan wire accounts for 2.7 mm of the 6.1 mm. Why setup and hold
+read so much worse before repair was not traced, and the repaired figures,
+the hold buffers after repair and the cell count were not reached. The
+next full run has to read them before it routes.
+
 Not judged here
 ---------------
 
