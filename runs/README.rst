@@ -100,7 +100,8 @@ of the fast and slow corners. Each run has its record beside this file.
      - r08_make_signoff.rst
    * - R09
      - 7348c67, 47fae96 (scan order) on R08's placement
-     - clock tree stage: port buffers, scan order by hold skew
+     - clock tree stage (port buffers, scan order by hold skew); global
+       route stopped in repair (-173.1 setup, -121.8 hold before it)
      - +32.1 after repair (placement estimate)
      - 0
      - +5.9 after repair; 5,506 hold buffers (7,377 before the scan order)
