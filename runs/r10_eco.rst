@@ -49,8 +49,8 @@ The route session destroys the wires of every net on a touched cell, global
 routes those nets alone (7 s) and runs the detailed router on the whole
 design. Each pass covers every region, as in the flow's own route: about 35
 minutes a pass on 12 threads with a 29 GB peak, after 6 to 9 minutes of
-pin access. The router stopped three times with DRT-1231 (no access point)
-on a scan pin of a flop that no repair had touched and that stood more than
+pin access. The router stopped four times with DRT-1231 (no access point)
+on a pin of a flop that no repair had touched and that stood more than
 2 um from any new cell:
 
 =====  =====================================================  ================
@@ -59,6 +59,8 @@ Round  Stopped on                                             After
 1      ``u_link.u_ds_retry.head_flit[475]`` SE                first pass, 65%
 2      ``u_us_fabric.u_us_fl_tx.fl_tx_data[151]`` SE          first pass, 65%
 3      ``u_link.u_ds_link_tx.skid_data[168]`` SI              second pass, 80%
+4      ``u_ds_fabric.u_ds_repack.slot_data[2803]`` D and      second pass
+       ``u_us_fabric.u_us_fl_tx.skid_first`` SE
 =====  =====================================================  ================
 
 After each, the stage adds the pin's net to those routed afresh and routes
@@ -70,5 +72,14 @@ round 3 ended with 967 violations.
 Before the fourth round the stage was given a search for such pins: pin
 access runs before routing, and the net of every cell pin left without a
 preferred access point is routed afresh. It found none (FLW-0956, SRAM
-pins left out, since they keep no preferred access point), so the router
-finds its missing access points only inside a pass, and the rounds remain.
+pins left out, since they keep no preferred access point), while the
+router's own pin access, run again inside ``detailed_route`` on the same
+database, left two pins without one. The fifth round therefore has the
+router take the access points of the search (``-no_pin_access``); the
+nets of the five pins above are routed afresh as well. That round started
+at 6f7c56f and had not ended when this record was last written, so R10 has
+no routed database, GDS or sign-off yet, and R08 stays the latest signed-off
+design.
+
+Each round costs over an hour, since every pass covers the whole design.
+The ECO stage is worth its time only once the route ends in one round.
