@@ -125,12 +125,15 @@ VT_RUN = PLATFORM_DIR=$(PLATFORM_DIR) $(CHECKS_OPENROAD) $(CHECKS_DIR)/vt_share.
 vt-share:
 	set -o pipefail; status=0; \
 	VT_DESIGN="$(VT_DESIGN)" $(VT_RUN) | grep -v -E '^\[INFO|^OpenROAD|^Features|^This program|^Components' || status=1; \
-	FLOORPLAN_DB="$(VT_FLOORPLAN_DB)" $(VT_RUN) | grep -v -E '^\[INFO|^OpenROAD|^Features|^This program|^Components' || status=1; \
+	env -u VT_DESIGN FLOORPLAN_DB="$(VT_FLOORPLAN_DB)" $(VT_RUN) | grep -v -E '^\[INFO|^OpenROAD|^Features|^This program|^Components' || status=1; \
 	if [ -f "$(VT_PLACED_DB)" ]; then \
-	  PLACED_DB="$(VT_PLACED_DB)" $(VT_RUN) | grep -v -E '^\[INFO|^OpenROAD|^Features|^This program|^Components' || status=1; \
+	  env -u VT_DESIGN PLACED_DB="$(VT_PLACED_DB)" $(VT_RUN) | grep -v -E '^\[INFO|^OpenROAD|^Features|^This program|^Components' || status=1; \
 	else \
 	  echo "note: no placed database $(VT_PLACED_DB) yet"; \
 	fi; \
+	case "$(VT_DESIGN)" in *.odb) \
+	  env -u VT_DESIGN PLACED_DB="$(VT_DESIGN)" $(VT_RUN) | grep -v -E '^\[INFO|^OpenROAD|^Features|^This program|^Components' || status=1 ;; \
+	esac; \
 	exit $$status
 
 vt-share-case:

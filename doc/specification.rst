@@ -694,10 +694,11 @@ Core        218.43 x 136.35 um       29,783 um2
 (R04, before the freeze, measured a die of 225.36 x 140.85 um.)
 
 This is the outline that joins the limits as the goal on
-``die_area_um2`` at RTL freeze. Placement starts at 56.3% of the core at
-floorplan and reaches 57.0% after placement, since placement adds buffers;
-the routed design of R05, with the clock trees and hold buffers, fills
-61.6% of the core.
+``die_area_um2`` at RTL freeze, and the flow has fixed it since. Run R08
+starts at 54.54% of the core at floorplan and reaches 55.20% after
+placement, since placement adds buffers; its routed design, with the clock
+trees and hold buffers, fills 60.42% of the core (R05: 56.3%, 57.0% and
+61.6%, before the RTL changes of R08).
 
 The core is cut into three bands that follow the clocks. The middle band
 holds the two-clock SRAMs and is 36.18 um tall, which is one upright
