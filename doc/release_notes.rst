@@ -29,26 +29,26 @@ target with its run; the own checks' figures are there too.
 What is open
 ------------
 
-Each stands in ``signoff/pending`` with its figure and cause, from R08:
+Each of R08's sign-off misses stands in ``signoff/pending`` with its
+figure and cause:
 
 * Hold in shift: -31.6 ps at SS on register-domain data into the fast
   domains' bank registers (40 endpoints), -23.0 ps at TT, -19.7 ps at FF.
 * Hold at FF in func and capture: -4.9 ps on two and three scan links in
   ``u_ds_crc68_gen``.
 * The clock ports drive the controllers' first cells with no buffer
-  (sign-off's ``electrical`` port buffers and ``clocks`` tree items): the
-  flow takes the tree builder's buffers off the port nets to keep
-  insertion from the port within 420 ps.
-* Netlist simulation from the all-ones start fails at 5.5 ns
-  (``fl_rx_ready`` high while the fabric domain is in reset), on the
-  synthesized and the final netlist; the three random starts pass. It came
-  with the rebuilt clock controller and is not yet fixed.
-* The ``rtl`` check's tool row (pairing of ``ds_repack``'s registers), as
-  the pending list gives it.
-* Own checks: skew within ``clk_fl`` (96.1 ps at SS against 80) and the
-  timing model's clock-to-output at one port (8.4 ps against 5).
-* The ECO stage (``make eco``) has not yet produced a routed database
-  that sign-off reads.
+  (sign-off's ``electrical`` port buffers and ``clocks`` tree items).
+
+The ECO stage (run R10) repairs all three on R08's routed design, but its
+route of the touched nets has not yet ended clean, so no signed-off
+database comes of it yet, and ``make signoff``, which now runs the ECO
+stage after the flow, stops there until it does. Of the own checks, the
+skew within ``clk_fl`` (96.1 ps at SS against 80) is still missed.
+
+Netlist simulation from the all-ones start, which R08 failed, passes on
+R08's netlists with the bench's corrected power-up bound, the capture
+simulation passes on R08's netlist, and the timing models, remade with
+flat-timed clock-to-output tables, agree with flat timing.
 
 Views and how to rebuild them
 -----------------------------
