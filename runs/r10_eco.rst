@@ -77,9 +77,12 @@ router's own pin access, run again inside ``detailed_route`` on the same
 database, left two pins without one. The fifth round therefore has the
 router take the access points of the search (``-no_pin_access``); the
 nets of the five pins above are routed afresh as well. That round started
-at 6f7c56f and had not ended when this record was last written, so R10 has
-no routed database, GDS or sign-off yet, and R08 stays the latest signed-off
-design.
+at 6f7c56f. Without its own pin access the router's passes took 15 to 20
+minutes on 14 threads instead of about 35, and the first two passes ended
+with 979 and 765 violations and no DRT-1231, where rounds 1 to 4 had
+stopped in the first or second pass. Its third pass was running when this
+record was last written, so R10 has no routed database, GDS or sign-off
+yet, and R08 stays the latest signed-off design.
 
 Each round costs over an hour, since every pass covers the whole design.
 The ECO stage is worth its time only once the route ends in one round.
