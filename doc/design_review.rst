@@ -187,12 +187,11 @@ Plan findings
      - The stage routes the touched nets again, collects the pins of any
        DRT-1231 from the log and runs again with their nets routed afresh
        too, up to three rounds, and writes its result as ``6_eco``. The
-       case held again on R08: four rounds stopped, each on one or two
-       untouched flop pins, in the first or second pass. A search for pins
-       without an access point before routing found none, though the
-       router's own pin access on the same database left two, so the route
-       now takes the search's access points.
-     - run R10 (rounds 1 to 4 stopped; the fifth had not ended at 6f7c56f)
+       case held again on R08: five rounds stopped, each on one or two
+       untouched flop pins, in the first to third pass, the fifth with the
+       router on access points searched before routing. The case stays
+       open.
+     - run R10 (rounds 1 to 5 stopped)
    * - R20
      - The ``rtl`` check paired 640 registers of ``ds_repack``'s
        ``slot_data`` with the wrong RTL bits, and the pending row called it

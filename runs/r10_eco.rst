@@ -61,6 +61,7 @@ Round  Stopped on                                             After
 3      ``u_link.u_ds_link_tx.skid_data[168]`` SI              second pass, 80%
 4      ``u_ds_fabric.u_ds_repack.slot_data[2803]`` D and      second pass
        ``u_us_fabric.u_us_fl_tx.skid_first`` SE
+5      ``u_ds_fabric.u_ds_repack.slot_data[508]`` SI          third pass, 90%
 =====  =====================================================  ================
 
 After each, the stage adds the pin's net to those routed afresh and routes
@@ -80,9 +81,19 @@ nets of the five pins above are routed afresh as well. That round started
 at 6f7c56f. Without its own pin access the router's passes took 15 to 20
 minutes on 14 threads instead of about 35, and the first two passes ended
 with 979 and 765 violations and no DRT-1231, where rounds 1 to 4 had
-stopped in the first or second pass. Its third pass was running when this
-record was last written, so R10 has no routed database, GDS or sign-off
-yet, and R08 stays the latest signed-off design.
+stopped in the first or second pass. Its third pass then stopped at 90% on
+``u_ds_fabric.u_ds_repack.slot_data[508]`` SI, so taking the searched
+access points makes the passes faster but does not keep the router from
+DRT-1231. A sixth round, with that pin's net routed afresh too, was
+running when this record was last written. R10 has no routed database,
+GDS or sign-off yet, and R08 stays the latest signed-off design.
+
+The pins that stopped the router (SE, SI and D of SDFHx1 flops) lie far
+from every change, so the cause is in how the router treats an untouched,
+routed net that it rips up inside a pass, not in the repairs. The next
+step is to find what these pins share (their access points against the
+routed neighbours) before another round is spent; five rounds of over an
+hour each were spent here.
 
 Each round costs over an hour, since every pass covers the whole design.
 The ECO stage is worth its time only once the route ends in one round.
