@@ -94,7 +94,7 @@ final: route
 # GDS steps run on its result as usual, which is copied back beside the
 # source as 6_eco.odb, .gds, .v, .spef and .sdc. A route that stops on
 # DRT-1231 (no access point) runs again with the nets of those pins routed
-# afresh, at most five times, since R10 stopped three times.
+# afresh, at most five times.
 ECO_VARIANT := $(FLOW_VARIANT)_eco
 ECO_RESULTS := $(FLOW_WORK)/results/asap7/barasat_flc/$(ECO_VARIANT)
 ECO_LOGS := $(FLOW_WORK)/logs/asap7/barasat_flc/$(ECO_VARIANT)

@@ -966,12 +966,12 @@ of the sign-off configuration with its figure and cause.
        stage adds it to R08's routed design (run R10). Neither result has
        been signed off.
    * - Route of the ECO stage
-     - stopped three times with DRT-1231 in run R10
-     - the detailed route runs every pass over the whole design, about
-       35 minutes a pass on 12 threads, and stopped each round on an
-       untouched scan pin without an access point (SE twice, SI once). A
-       search for such pins before routing found none, so the rounds
-       remain.
+     - stopped five times with DRT-1231 in run R10
+     - the detailed route runs every pass over the whole design, 15 to 35
+       minutes a pass, and stopped each round on one or two untouched flop
+       pins without an access point (SE, SI, D). Neither a search for such
+       pins before routing nor the router taking the searched access
+       points kept it from stopping.
    * - Skew within ``clk_fl`` (own check, 80 ps)
      - 96.1 ps at SS, 81.6 ps at FF
      - the placement estimate put the fabric flops within 40 ps. Routed,

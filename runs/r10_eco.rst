@@ -49,7 +49,7 @@ The route session destroys the wires of every net on a touched cell, global
 routes those nets alone (7 s) and runs the detailed router on the whole
 design. Each pass covers every region, as in the flow's own route: about 35
 minutes a pass on 12 threads with a 29 GB peak, after 6 to 9 minutes of
-pin access. The router stopped four times with DRT-1231 (no access point)
+pin access. The router stopped five times with DRT-1231 (no access point)
 on a pin of a flop that no repair had touched and that stood more than
 2 um from any new cell:
 
