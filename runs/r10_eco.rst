@@ -93,7 +93,11 @@ from every change, so the cause is in how the router treats an untouched,
 routed net that it rips up inside a pass, not in the repairs. The next
 step is to find what these pins share (their access points against the
 routed neighbours) before another round is spent; five rounds of over an
-hour each were spent here.
+hour each were spent here. The stage now also offers ``ECO_REROUTE=all``,
+which routes every signal net again from its guide, as the flow's own
+route does (R08's database holds guides for 69,730 of its 69,819 signal
+nets). That costs a full detailed route, 4 h 11 min on 8 threads in R08,
+and has not been run.
 
 Each round costs over an hour, since every pass covers the whole design.
 The ECO stage is worth its time only once the route ends in one round.
