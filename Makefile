@@ -94,14 +94,25 @@ final: route
 # GDS steps run on its result as usual, which is copied back beside the
 # source as 6_eco.odb, .gds, .v, .spef and .sdc. A route that stops on
 # DRT-1231 (no access point) runs again with the nets of those pins routed
-# afresh, at most five times.
+# afresh, at most five times (with ECO_REROUTE = all there are no kept wires
+# for it to stop on).
 ECO_VARIANT := $(FLOW_VARIANT)_eco
 ECO_RESULTS := $(FLOW_WORK)/results/asap7/barasat_flc/$(ECO_VARIANT)
 ECO_LOGS := $(FLOW_WORK)/logs/asap7/barasat_flc/$(ECO_VARIANT)
 ECO_STEPS ?= shift func capture
 ORFS_ECO = $(subst FLOW_VARIANT=$(FLOW_VARIANT),FLOW_VARIANT=$(ECO_VARIANT),$(ORFS))
 ECO_ENV = ECO_SOURCE_DIR=$(FLOW_RESULTS) ECO_GATE_VIEWS=$(ECO_GATE_VIEWS) ECO_SPEF=$(FLOW_RESULTS)/6_final.spef ECO_TOUCHED=$(ECO_RESULTS)/touched.txt \
-	ECO_BLOCKED_PINS=$(ECO_RESULTS)/blocked_pins.txt ECO_HOLD_MARGIN_shift=5
+	ECO_BLOCKED_PINS=$(ECO_RESULTS)/blocked_pins.txt ECO_REROUTE=$(ECO_REROUTE) \
+	ECO_HOLD_MARGIN_shift=$(ECO_HOLD_MARGIN_shift) ECO_HOLD_MARGIN_func=$(ECO_HOLD_MARGIN_func) ECO_HOLD_MARGIN_capture=$(ECO_HOLD_MARGIN_capture)
+
+# The route step routes every signal net again from its guide (ECO_REROUTE =
+# all): with the untouched wires kept, R10's five rounds each stopped on an
+# untouched pin without an access point. A full route moves hold slack by a
+# few picoseconds, so the repairs keep a margin above R10's 5, 3 and 3 ps.
+ECO_REROUTE ?= all
+ECO_HOLD_MARGIN_shift ?= 10
+ECO_HOLD_MARGIN_func ?= 8
+ECO_HOLD_MARGIN_capture ?= 8
 
 # Register views with the clock gates' when condition taken out, as sign-off
 # reads them, so that shift times the registers behind the gates
