@@ -42,24 +42,43 @@ $(MACRO_VIEWS) &: $(PROJECT_DIR)/flow/macro_views.tcl
 # when the results were made, the results are dated after the sources and the
 # SRAM views again, in stage order, so that the flow goes on from them. The
 # views come first: synthesis reads them, so results dated before them are
-# made again.
-FLOW_INPUTS := $(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv $(PROJECT_DIR)/flow/*.tcl $(PROJECT_DIR)/flow/*.mk \
-	$(PROJECT_DIR)/flow/*.py $(PROJECT_DIR)/flow/sdc/*.sdc $(PROJECT_DIR)/flow/pins/*.pins $(PROJECT_DIR)/Makefile))
+# made again. The flow's inputs are the RTL, the flow's scripts, settings,
+# constraints and pins, and the cells that it may not use. The ECO stage's
+# script and settings are stamped apart (ECO_STAMP, over the flow's inputs
+# too), so that a change to the ECO alone keeps the routed design and redoes
+# only the ECO; its results are dated last, and only when that stamp holds.
+# The stage recipes in this file are not hashed: a change to one of them
+# needs its results removed.
+ECO_ONLY_INPUTS := $(PROJECT_DIR)/flow/eco.tcl
+FLOW_INPUTS := $(filter-out $(ECO_ONLY_INPUTS),$(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv $(PROJECT_DIR)/flow/*.tcl \
+	$(PROJECT_DIR)/flow/*.mk $(PROJECT_DIR)/flow/*.py $(PROJECT_DIR)/flow/sdc/*.sdc $(PROJECT_DIR)/flow/pins/*.pins)))
+FLOW_SETTINGS = DONT_USE_CELLS=$(DONT_USE_CELLS)
 FLOW_STAMP := $(FLOW_RESULTS)/inputs.sha1
-FLOW_INPUTS_SUM = $$(cat $(FLOW_INPUTS) | sha1sum | cut -c1-40)
+FLOW_INPUTS_SUM = $$({ cat $(FLOW_INPUTS); echo '$(FLOW_SETTINGS)'; } | sha1sum | cut -c1-40)
 RECORD_STAMP = echo "$(FLOW_INPUTS_SUM)" > $(FLOW_STAMP)
+ECO_INPUTS := $(ECO_ONLY_INPUTS) $(PROJECT_DIR)/flow/hold_fix.tcl $(PROJECT_DIR)/flow/scan_sizes.tcl \
+	$(sort $(wildcard $(PROJECT_DIR)/flow/sdc/*.sdc))
+ECO_SETTINGS = ECO_STEPS=$(ECO_STEPS) ECO_REROUTE=$(ECO_REROUTE) ECO_HOLD_MARGIN_shift=$(ECO_HOLD_MARGIN_shift) \
+	ECO_HOLD_MARGIN_func=$(ECO_HOLD_MARGIN_func) ECO_HOLD_MARGIN_capture=$(ECO_HOLD_MARGIN_capture)
+ECO_STAMP := $(FLOW_RESULTS)/eco_inputs.sha1
+ECO_INPUTS_SUM = $$({ cat $(FLOW_INPUTS) $(ECO_INPUTS); echo '$(FLOW_SETTINGS) $(ECO_SETTINGS)'; } | sha1sum | cut -c1-40)
 
 restamp: $(MACRO_VIEWS)
 	@if [ -f $(FLOW_STAMP) ] && [ "$$(cat $(FLOW_STAMP))" = "$(FLOW_INPUTS_SUM)" ]; then \
-	  time=$$(stat -c %Y $(FLOW_INPUTS) $(MACRO_VIEWS) | sort -n | tail -1); \
+	  time=$$(stat -c %Y $(FLOW_INPUTS) $(ECO_INPUTS) $(MACRO_VIEWS) | sort -n | tail -1); \
 	  time=$$((time + 1)); \
 	  find $(FLOW_WORK)/objects/asap7/barasat_flc/$(FLOW_VARIANT) -type f -exec touch -d @$$time {} + 2>/dev/null; \
-	  for file in $$(ls $(FLOW_RESULTS) | grep -v '^[0-9]') $$(ls $(FLOW_RESULTS) | grep '^[0-9]' | grep -v '^6_eco' | sort) \
-	    $$(ls $(FLOW_RESULTS) | grep '^6_eco'); do \
+	  for file in $$(ls $(FLOW_RESULTS) | grep -v '^[0-9]') $$(ls $(FLOW_RESULTS) | grep '^[0-9]' | grep -v '^6_eco' | sort); do \
 	    time=$$((time + 1)); touch -d @$$time $(FLOW_RESULTS)/$$file; \
 	  done; \
 	  find $(FLOW_LOGS) $(FLOW_WORK)/reports/asap7/barasat_flc/$(FLOW_VARIANT) -type f -exec touch -d @$$time {} + 2>/dev/null; \
 	  echo "Flow inputs unchanged since $(FLOW_RESULTS) was made: its results are kept"; \
+	  if [ -f $(ECO_STAMP) ] && [ "$$(cat $(ECO_STAMP))" = "$(ECO_INPUTS_SUM)" ]; then \
+	    for file in $$(ls $(FLOW_RESULTS) | grep '^6_eco'); do \
+	      time=$$((time + 1)); touch -d @$$time $(FLOW_RESULTS)/$$file; \
+	    done; \
+	    echo "ECO inputs unchanged as well: its results are kept"; \
+	  fi; \
 	fi
 
 # Flow stages, each saved as a database by the flow
@@ -146,6 +165,7 @@ $(FLOW_RESULTS)/6_eco.odb: $(FLOW_RESULTS)/6_final.odb $(PROJECT_DIR)/flow/eco.t
 	done
 	$(ORFS_ECO) do-6_report do-gds
 	for kind in gds v spef sdc odb; do cp $(ECO_RESULTS)/6_final.$$kind $(FLOW_RESULTS)/6_eco.$$kind; done
+	echo "$(ECO_INPUTS_SUM)" > $(ECO_STAMP)
 
 # Picture of the final layout
 PICTURE_GDS ?= $(FLOW_RESULTS)/6_final.gds
