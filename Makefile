@@ -42,7 +42,8 @@ $(MACRO_VIEWS) &: $(PROJECT_DIR)/flow/macro_views.tcl
 # when the results were made, the results are dated after the sources and the
 # SRAM views again, in stage order, so that the flow goes on from them. The
 # views come first: synthesis reads them, so results dated before them are
-# made again. The flow's inputs are the RTL, the flow's scripts, settings,
+# made again. The final stage writes its GDS after its report, so the two
+# GDS files come last. The flow's inputs are the RTL, the flow's scripts, settings,
 # constraints and pins, and the cells that it may not use. The ECO stage's
 # script and settings are stamped apart (ECO_STAMP, over the flow's inputs
 # too), so that a change to the ECO alone keeps the routed design and redoes
@@ -68,7 +69,8 @@ restamp: $(MACRO_VIEWS)
 	  time=$$(stat -c %Y $(FLOW_INPUTS) $(ECO_INPUTS) $(MACRO_VIEWS) | sort -n | tail -1); \
 	  time=$$((time + 1)); \
 	  find $(FLOW_WORK)/objects/asap7/barasat_flc/$(FLOW_VARIANT) -type f -exec touch -d @$$time {} + 2>/dev/null; \
-	  for file in $$(ls $(FLOW_RESULTS) | grep -v '^[0-9]') $$(ls $(FLOW_RESULTS) | grep '^[0-9]' | grep -v '^6_eco' | sort); do \
+	  for file in $$(ls $(FLOW_RESULTS) | grep -v '^[0-9]') $$(ls $(FLOW_RESULTS) | grep '^[0-9]' | grep -v -e '^6_eco' -e '^6_.*\.gds$$' | sort) \
+	    $$(ls $(FLOW_RESULTS) | grep -x -e 6_1_merged.gds) $$(ls $(FLOW_RESULTS) | grep -x -e 6_final.gds); do \
 	    time=$$((time + 1)); touch -d @$$time $(FLOW_RESULTS)/$$file; \
 	  done; \
 	  find $(FLOW_LOGS) $(FLOW_WORK)/reports/asap7/barasat_flc/$(FLOW_VARIANT) -type f -exec touch -d @$$time {} + 2>/dev/null; \
