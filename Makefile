@@ -166,7 +166,8 @@ $(FLOW_RESULTS)/6_eco.odb: $(FLOW_RESULTS)/6_final.odb $(PROJECT_DIR)/flow/eco.t
 	  test $$round -lt 5 || { echo "FAIL: ECO route still blocked after five rounds"; exit 1; }; \
 	done
 	$(ORFS_ECO) do-6_report do-gds
-	for kind in gds v spef sdc odb; do cp $(ECO_RESULTS)/6_final.$$kind $(FLOW_RESULTS)/6_eco.$$kind; done
+	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
+	for kind in gds v spef sdc odb; do cp $(ECO_RESULTS)/6_final.$$kind $(FLOW_RESULTS)/6_eco.$$kind || exit 1; done
 	echo "$(ECO_INPUTS_SUM)" > $(ECO_STAMP)
 
 # Picture of the final layout

@@ -111,3 +111,15 @@ estimated, and the 1,061 flops under one trunk buffer (``delaybuf_16``,
 whose net spans 82 by 46 um to 8 loads) came 24.9 ps later. A tree
 balanced on the estimate cannot close that spread, so the next tree has to
 avoid such long trunk nets or be balanced again on the routed wires.
+
+Reverted
+--------
+
+The two flow changes of this probe (the clock port buffer in
+``flow/clock_port_direct.tcl`` and the scan order by hold skew in
+``flow/scan_order.tcl``) were taken out again at 034b087, back to their
+R08 versions (97a752c), since R09's global route read worse before repair
+and its cause was not traced. The flow's inputs then hash as R08's, so the
+routed design that the ECO of R11 repairs is the one that ``make`` builds
+from the committed files. Both changes stay in the history at 47fae96 and
+7348c67 for a later run; the ECO stage buffers the clock ports instead.
