@@ -189,9 +189,14 @@ Plan findings
        too, up to three rounds, and writes its result as ``6_eco``. The
        case held again on R08: five rounds stopped, each on one or two
        untouched flop pins, in the first to third pass, the fifth with the
-       router on access points searched before routing. The case stays
-       open.
-     - run R10 (rounds 1 to 5 stopped)
+       router on access points searched before routing. The stage now
+       routes every signal net again from its guide (``ECO_REROUTE =
+       all``, the default), with the router's own pin access on a
+       design without wires: R11 routed in one round to no violation in
+       about 2 h 40 min on 14 threads, and no pin stopped it. Why kept
+       wires leave a pin without access was not found; an ECO that keeps
+       them is not used.
+     - run R10 (rounds 1 to 5 stopped); run R11 (one round, clean)
    * - R20
      - The ``rtl`` check paired 640 registers of ``ds_repack``'s
        ``slot_data`` with the wrong RTL bits, and the pending row called it

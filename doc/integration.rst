@@ -328,16 +328,14 @@ and stay off the scan chains. They settle within three cycles from any
 state, which is the reason for the four-cycle wait before ``scan_en``
 rises. The controllers were rebuilt in this form after R05.
 
-In R08 each fast clock port drives its controller's clock gate and six
-flops directly, with no buffer between, because the flow takes the clock
-tree builder's buffers off the port nets. R08's sign-off failed its
-electrical ``port_buffers`` item and its ``clocks`` tree items on that. The flow now
-puts one ``BUFx12f_ASAP7_75t_SL`` beside each controller's gate at the
-clock tree stage, driven by the port and driving the gate and the six
-flops, so that the port sees a single input. R08's database does not have
-that buffer. Its views therefore show each fast clock port loaded by the
-gate and six flops, and the insertion figures and arrivals below lack the
-buffer's delay.
+Each fast clock port drives one ``BUFx12f_ASAP7_75t_SL`` beside its
+controller's clock gate (``clkbuf_port_clk_fl``, ``clkbuf_port_clk_lk``),
+and that buffer drives the gate and the controller's six flops, so that the
+port sees a single input. The flow takes the clock tree builder's buffers
+off the port nets to keep the insertion short, and the ECO stage puts this
+one buffer back (run R11). R08, the flow's own result, has none, and its
+sign-off failed its electrical ``port_buffers`` item and its ``clocks``
+tree items on that.
 
 The register domain has no controller. Its mux (``u_clock_mux_reg``, an
 AO22) selects ``clk_reg`` or ``scan_clk`` by ``scan_mode`` without

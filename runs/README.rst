@@ -119,3 +119,13 @@ of the fast and slow corners. Each run has its record beside this file.
      - 
      - +367 cells
      - r10_eco.rst
+   * - R11
+     - 9c26b8a (``make eco``) on R08; da3ca0e (``make signoff``)
+     - ECO repairs, every net routed again, GDS; ``make signoff``: PASS
+     - +17.6 (func and capture SS)
+     - 0
+     - +6.0 (FF, every mode); shift +14.8 at SS
+     - 
+     - 0 (69 windows)
+     - cell area 10,238 (sign-off)
+     - r11_eco_reroute.rst
