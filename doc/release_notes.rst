@@ -1,54 +1,61 @@
 Barasat-FLC release notes
 =========================
 
-Release 1.0: not made
----------------------
+Release 1.0
+-----------
 
-Release 1.0 needs ``SIGNOFF PASS`` from ``signoff run
-signoff/barasat_flc.toml --release`` on the database of a clean ``make
-signoff``. Run R08 (``runs/r08_make_signoff.rst``) is that attempt: every
-stage to GDS at commit 97a752c, views, sign-off and the own checks at
-commit 6e67934, whose changes since 97a752c touch no flow input. Its
-``make signoff`` read ``SIGNOFF FAIL``. The ``--release`` run on the same
-database (``signoff run signoff/barasat_flc.toml --release -j 4 --out
-build/signoff/release``) read ``SIGNOFF FAIL`` as well: 26 checks passed,
-and gatesim, slack, clocks and electrical failed. The block is therefore not released, and
-the views under ``views/`` are those of R08, a candidate, not a release.
+Release 1.0 is the database of run R11 (``runs/r11_eco_reroute.rst``):
+R08's routed design, every stage to GDS at commit 97a752c, after the ECO
+stage of ``make eco`` at 9c26b8a (hold repair in ``shift``, ``func`` and
+``capture``, one buffer at each fast clock port, every signal net routed
+again). From a new clone at commit da3ca0e beside the locked limits, with
+the build folder holding those results (the flow's and the ECO's inputs
+hash as when they were made, so no stage ran again):
 
-What R08 meets
---------------
+* ``make -j6 signoff SIGNOFF_ARGS=--record`` read ``SIGNOFF PASS
+  barasat_flc: 29 passed; not applicable: frozen, antenna, levels,
+  faults, record`` (``runs/r11_signoff.txt``), and then failed its own
+  clock check (below), so the target exited with an error;
+* ``signoff run signoff/barasat_flc.toml --release -j 6 --out
+  build/signoff/release`` on the same database read ``SIGNOFF PASS
+  barasat_flc: 30 passed; not applicable: frozen, antenna, levels,
+  faults`` (``runs/r11_release.txt``), its ``record`` check comparing 20
+  figures with those that the first run wrote.
 
-Setup at every mode and corner, slew, capacitance and clock slew, DRC,
-LVS and routing, static IR drop, power, crossings, equivalence of the
-synthesized and final netlists, the bench with its link-rate and latency
-figures (2.1583 clk_lk per flit each way against 2.2; 10.276 ns against
-13 ns), coverage and mutants, and the outline goal (die 31,750 um2
-against 31,800). The README's table gives every figure against its
-target with its run; the own checks' figures are there too.
+``signoff/pending`` held only the row for CI's early run at that commit.
+
+What is signed off
+------------------
+
+Setup and hold at every mode (``func``, ``shift``, ``capture``) and corner
+(SS, TT, FF): worst setup +17.6 ps (func and capture at SS), worst hold
++6.0 ps (FF). Slew, capacitance, clock slew and the clock trees, a buffer
+at every switching port, DRC, LVS and routing, static IR drop (VDD 2.14%,
+VSS 1.84% in func), power (84.95 mW in func at TT), crossings, the
+equivalence of the RTL, the synthesized and the final netlists, netlist
+simulation from random and all-ones starts, the bench with its link-rate
+and latency figures (2.1583 clk_lk per flit each way against 2.2;
+10.276 ns against 13 ns), coverage and mutants, the outline goal (die
+31,750 um2 against 31,800), and the views, which sign-off rebuilt and
+compared (``rebuilt``, 7 of 7 items). The README's table gives every
+figure against its target with its run.
 
 What is open
 ------------
 
-Each of R08's sign-off misses stands in ``signoff/pending`` with its
-figure and cause:
+* The project's own clock check misses two targets on ``clk_fl``: skew
+  96.9 ps at SS (82.3 ps at FF) against 80, and 425.1 ps from the port to
+  the latest register at SS against 420. One latency-balancing buffer of
+  the tree builder drives loads 82 by 46 um apart, and its routed net
+  makes its 1,260 registers the latest; the port buffer that the ECO adds
+  costs 9 to 16 ps. It stands as a project row in ``signoff/pending``;
+  the fix needs a full run of the clock tree stage.
+* ``make signoff`` from an empty build runs two full detailed routes (the
+  flow's and the ECO's), about 10 hours on 8 to 14 threads.
+* The capture simulation checks the function of the capture, not its
+  timing: no simulator here back-annotates the kit's SDF.
 
-* Hold in shift: -31.6 ps at SS on register-domain data into the fast
-  domains' bank registers (40 endpoints), -23.0 ps at TT, -19.7 ps at FF.
-* Hold at FF in func and capture: -4.9 ps on two and three scan links in
-  ``u_ds_crc68_gen``.
-* The clock ports drive the controllers' first cells with no buffer
-  (sign-off's ``electrical`` port buffers and ``clocks`` tree items).
-
-The ECO stage (run R10) repairs all three on R08's routed design, but its
-route of the touched nets has not yet ended clean, so no signed-off
-database comes of it yet, and ``make signoff``, which now runs the ECO
-stage after the flow, stops there until it does. Of the own checks, the
-skew within ``clk_fl`` (96.1 ps at SS against 80) is still missed.
-
-Netlist simulation from the all-ones start, which R08 failed, passes on
-R08's netlists with the bench's corrected power-up bound, the capture
-simulation passes on R08's netlist, and the timing models, remade with
-flat-timed clock-to-output tables, agree with flat timing.
+The README's open items give the rest, each with its reason.
 
 Views and how to rebuild them
 -----------------------------
@@ -61,8 +68,10 @@ Liberty model for ``func`` and for ``capture`` at each of SS, TT and FF
 without port drivers or loads), the model constraints and a top-level
 budget, under ``build/handoff``. ``make views-update`` copies the models,
 their constraints, the LEF and the budget into ``views/``, which sign-off
-compares with the rebuilt ones (``rebuilt``: 7 of 7 items passed in R08).
-``make model-check`` compares the models with flat timing of the routed
-block. ``doc/integration.rst`` tells a chip team how to place, connect,
-time, power and test a copy; ``doc/scan_test.rst`` gives the scan test
-procedure and ``doc/power.rst`` the power by mode.
+compares with the rebuilt ones. The committed views are R11's (commit
+50298c7). ``make model-check`` compares the models with flat timing of
+the routed block (R11: setup and hold within 4.5 ps, clock-to-output
+within 0.1 ps). ``doc/integration.rst`` tells a chip team how to place,
+connect, time, power and test a copy; ``doc/scan_test.rst`` gives the
+scan test procedure and ``doc/power.rst`` the power by mode
+(``views/power_modes.txt``, remade on R11).
