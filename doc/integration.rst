@@ -6,22 +6,22 @@ the switch's 256-byte flits into a CXL 2 device's 68-byte flits and back.
 The switch places sixteen copies, one for each downstream port. This page
 gives what the chip needs to place, connect, time, power and test a copy.
 
-The figures of this page come from run R08, the latest routed run with a
-complete sign-off (stages at commit 97a752c, sign-off, the own checks and
-the views at 6e67934, the timing models written again at efa20c4). Each
-figure stands once, in a table with its run, so that a new run changes one
-row. The block is not signed off. Sign-off of R08 read ``SIGNOFF FAIL``, on
-hold in ``shift`` and at FF, on the unbuffered fast clock ports and on the
-netlist simulation from the all-ones start. The last passes on R08's
-netlists with the corrected bench (*Barasat-FLC design review*, finding
-R21). The other misses stand under `Open items`_.
+The figures of this page come from run R11, release 1.0: R08's routed
+design (stages at commit 97a752c) after the ECO stage (commit 9c26b8a),
+signed off by ``make signoff`` and ``signoff run --release`` at commit
+da3ca0e, both ``SIGNOFF PASS``; the views were written from it at
+50298c7. Where a figure is still R08's, its row says so; R11 changed
+neither the outline, the pins nor the scan chains. Each figure stands
+once, in a table with its run, so that a new run changes one row. The
+project's own clock check still misses two targets on ``clk_fl``, under
+`Open items`_.
 
 Outline and pins
 ----------------
 
 The outline is fixed in the flow's floorplan settings, so a later run
 cannot move it. Coordinates are in um from the die's south-west corner.
-The outline below is R08's, which is also R05's.
+The outline below is R08's and R11's, which is also R05's.
 
 .. list-table::
    :header-rows: 1
@@ -43,7 +43,9 @@ The outline below is R08's, which is also R05's.
      - 29,783 um2
 
 The routed block of R08 holds 74,259 cells without fill, 18,875 of them
-timing repair buffers, and 22 SRAM macros. Its 11,917 registers are the
+timing repair buffers, and 22 SRAM macros; R11's ECO added 794 cells
+(792 hold buffers and the two clock port buffers) and resized or moved
+36 more. Its 11,917 registers are the
 11,905 scan flops and the six flops of each clock controller.
 
 Signal pins stand on three edges and none on the east edge. Each is a
@@ -72,8 +74,8 @@ track grid. The pitch therefore alternates between two track counts.
      - 118
      - 1.152 or 1.2 um
 
-Positions are pin centres as written in the abstract of run R08. Every
-pin stands where it stood in R05, and the counts and pitches above are
+Positions are pin centres as written in the abstract of run R08, which
+R11's abstract repeats unchanged. Every pin stands where it stood in R05, and the counts and pitches above are
 unchanged. On the north and south edges they are x coordinates, on the
 west edge y coordinates. A bus is listed in pin order, so ``fl_rx_data[255:0]`` places
 bit 255 furthest west. Note that each data bus on the north and south edges
@@ -348,7 +350,7 @@ resets and modes".
 Clock trees
 ~~~~~~~~~~~
 
-The project's own clock check (``make clock-check``) times R08's routed
+The project's own clock check (``make clock-check``) times R11's routed
 trees from each clock port to the registers, with the routed parasitics.
 The fast clocks give the same figures in ``func`` and ``capture``.
 "From the controller" is the latest register's arrival less that of the
@@ -364,24 +366,24 @@ controller's output.
      - Skew (ps)
    * - ``clk_fl``
      - SS
-     - 315.0 to 411.1
-     - 315.4
-     - 96.1
+     - 328.2 to 425.1
+     - 315.7
+     - 96.9
    * - ``clk_fl``
      - FF
-     - 191.6 to 273.2
-     - 222.4
-     - 81.6
+     - 200.9 to 283.2
+     - 222.8
+     - 82.3
    * - ``clk_lk``
      - SS
-     - 295.8 to 331.7
-     - 241.9
-     - 35.9
+     - 304.7 to 341.0
+     - 242.5
+     - 36.3
    * - ``clk_lk``
      - FF
-     - 177.2 to 213.6
-     - 166.5
-     - 36.4
+     - 184.3 to 222.8
+     - 168.5
+     - 38.5
    * - ``clk_reg``
      - SS
      - 327.9 to 335.0
@@ -398,18 +400,19 @@ controller's output.
      - 350
      - 80 within ``clk_fl`` and ``clk_lk``
 
-The skew of ``clk_fl`` misses its target at both corners (see
-`Open items`_). The narrowest phase at the flops of a fast clock is
-474.6 ps low (``clk_fl``, ``capture``, FF), against 450 ps. Sign-off's
-``clocks`` check of R08 held the port registers, which the budgets below
-time, within 14.7 ps (``clk_fl``) and 16.9 ps (``clk_lk``) of their mean
-arrival at SS, against 50 ps, and the clock slew at the flops to 55.8 ps
-at TT, against 60 ps.
+The skew of ``clk_fl`` misses its target at both corners, and its latest
+register lies 5.1 ps beyond the port limit at SS (see `Open items`_).
+The ``clk_reg`` rows are R08's: the register tree is the same in R11,
+but this page did not take its R11 figures over. The narrowest phase at
+the flops of a fast clock is 474.4 ps low (``clk_fl``, ``capture``, SS),
+against 450 ps. Sign-off's ``clocks`` check of R11 held the port
+registers, which the budgets below time, within 14.5 ps (``clk_fl``) and
+18.4 ps (``clk_lk``) of their mean arrival at SS (24.1 ps for ``clk_lk``
+at FF), against 50 ps, and the clock slew at the flops to 57.5 ps at TT,
+against 60 ps.
 
-The port buffer's delay is not in these figures. On the placement estimate
-of run R09 it put the fabric flops 7.4 ps later from the port than R08's
-estimate did, which would leave about 1.5 ps of the 420 ps at SS. No
-routed run with the buffer has been timed yet.
+The port buffer that the ECO adds is in these figures: it put every
+``clk_fl`` register 9.2 to 16.0 ps later than in R08.
 
 Test controller
 ~~~~~~~~~~~~~~~
@@ -430,21 +433,21 @@ does.
      - Run
    * - Scan shift through every chain, final netlist (``make scan-sim``)
      - 16 chains, 11,905 flops, no lost or flipped bit
-     - R08
+     - R11
    * - Controller pulses, synthesized netlist (``make occ-sim``)
      - exactly two pulses per capture, no phase under 450 ps across a mode
        change, 36 runs over both controllers
-     - R08
+     - R11
    * - At-speed capture per domain, final netlist (``make capture-sim``)
      - 2 of 2 pulses in capture and prediction, 11,377 bits compared in
        ``clk_fl`` and 11,738 in ``clk_lk``, no mismatch
-     - R08 netlist, at commit 2d86bd6
+     - R11 netlist
    * - Fall of ``scan_en`` at every scan flop and clock gate
        (``make scan-en-check``)
-     - 426.8 ps at worst (``u_occ_fl``, SS), against 1,750 ps
-     - R08
+     - 423.1 ps at worst (``u_occ_fl``, SS), against 1,750 ps
+     - R11
 
-The chains of R08 hold 768 or 769 flops in the link domain (chains 0 to
+The chains of R08 and R11 hold 768 or 769 flops in the link domain (chains 0 to
 4), 160 in the register domain (chain 5) and 790 or 791 in the fabric
 domain (chains 6 to 15), so a load takes 791 ``scan_clk`` cycles. The
 chain map and the tester's sequence are given in *Barasat-FLC scan test*,
@@ -571,7 +574,7 @@ reference.
 
 The budgets of ``func`` and ``capture`` are those of the budget file of
 the committed views, which repeats the mode constraints as signed off in
-R08. ``shift`` has no model, so its budgets stand only in the shift
+R11. ``shift`` has no model, so its budgets stand only in the shift
 constraints.
 
 .. list-table::
@@ -642,9 +645,9 @@ The top finds the reference of each clock in the budget file of the views
 (*Hand-off views of barasat_flc*, section "Budget"), which gives the mean
 arrival from the block's clock pin at each corner. Adding it to a budget
 gives the window at the block's clock pin. The arrivals are those of the
-model runs on the R08 database, with the constraints' derates. R08 has no
-port buffer on ``clk_fl`` and ``clk_lk``, so a run with the buffer moves
-their references by its delay.
+model runs on the R11 database, with the constraints' derates, and
+include the port buffers of ``clk_fl`` and ``clk_lk`` (R08's were about
+20 ps and 15 ps earlier without them).
 
 .. list-table::
    :header-rows: 1
@@ -656,14 +659,14 @@ their references by its delay.
      - FF (ps)
    * - ``func``
      - ``clk_fl``
-     - 303.4
-     - 232.4
-     - 195.1
+     - 323.4
+     - 247.3
+     - 207.4
    * - ``func``
      - ``clk_lk``
-     - 270.3
-     - 203.7
-     - 168.7
+     - 285.4
+     - 215.5
+     - 178.7
    * - ``func``
      - ``clk_reg``
      - 294.6
@@ -671,19 +674,19 @@ their references by its delay.
      - 188.4
    * - ``capture``
      - ``clk_fl``
-     - 303.0
-     - 232.0
-     - 194.8
+     - 322.9
+     - 246.9
+     - 207.1
    * - ``capture``
      - ``clk_lk``
-     - 270.0
-     - 203.4
-     - 168.4
+     - 285.1
+     - 215.2
+     - 178.4
    * - ``capture``
      - ``scan_clk``
-     - 452.8
-     - 343.6
-     - 287.1
+     - 453.5
+     - 344.1
+     - 287.5
 
 With the rebuilt controllers the functional clock passes the same two
 cells in ``func`` and ``capture``, so the fast clocks arrive within 0.4 ps
@@ -833,10 +836,10 @@ The bump grid starts a quarter pitch (10 um) from the core's lower-left
 corner. The die is not a whole number of bump pitches wide or tall, so
 copies placed side by side at the die's size do not share one bump grid.
 
-Sign-off of R08 judged static IR drop on the routed design, with the
+Sign-off of R11 judged static IR drop on the routed design, with the
 activity of the bench's workload run in ``func`` at TT and the SRAM power
 of the specification. ``make power-modes`` gave the power and static drop
-of ``shift`` and ``capture`` on R08's final database, as
+of ``shift`` and ``capture`` on R11's database, as
 *Barasat-FLC power and IR drop* describes. The drop is counted from the
 feed points, so the package and bumps are not included. Dynamic drop is not
 measured.
@@ -850,28 +853,28 @@ measured.
      - Run
    * - Static drop in ``func``, ``VDD``
      - 2.5% (17.5 mV)
-     - 2.13% (14.9 mV)
-     - R08, sign-off ``ir``
+     - 2.14% (15.0 mV)
+     - R11, sign-off ``ir``
    * - Static drop in ``func``, ``VSS``
      - 2.5% (17.5 mV)
      - 1.84% (12.9 mV)
-     - R08, sign-off ``ir``
+     - R11, sign-off ``ir``
    * - Power in ``func``, TT, workload
      -
-     - 84.8 mW, of which 42.1 mW in the SRAMs
-     - R08, sign-off ``power``
+     - 84.95 mW, of which 42.15 mW in the SRAMs
+     - R11, sign-off ``power``
    * - Power in ``shift``, TT
      -
-     - 20.82 mW while shifting at 100 MHz
-     - R08, ``make power-modes``
+     - 20.86 mW while shifting at 100 MHz
+     - R11, ``make power-modes``
    * - Static drop in ``shift``, ``VDD`` and ``VSS``
      - none in sign-off
-     - 1.02% (7.11 mV) and 1.29% (9.06 mV)
-     - R08, ``make power-modes``
+     - 1.01% (7.08 mV) and 1.29% (9.03 mV)
+     - R11, ``make power-modes``
    * - Power in ``capture``, TT
      -
-     - 193.09 mW during each 1 ns pulse, 20.84 mW over a pattern
-     - R08, ``make power-modes``
+     - 193.18 mW during each 1 ns pulse, 20.88 mW over a pattern
+     - R11, ``make power-modes``
 
 The ``shift`` and ``capture`` figures take every flop to toggle with
 probability one half at each edge, so the capture pulse is an upper
@@ -885,11 +888,9 @@ The top sees each copy through an abstract and Liberty timing models, and
 gets the layout, netlists and parasitics for its own checks. The list of
 views and the model's known differences from the flat block are given in
 *Hand-off views of barasat_flc*, sections "Timing models" and "Abstract".
-The views committed now come from run R08. ``make views`` wrote them from
-R08's final database, and they were committed at 6e67934 before R08's
-sign-off ran. The six timing models were then written again from the same
-database and parasitics at efa20c4, with the clock-to-output tables timed
-flat. Only those tables changed.
+The views committed now come from run R11. ``make views`` wrote them from
+R11's database (``6_eco.odb``) and ``make views-update`` committed them
+at 50298c7, before R11's sign-off, which rebuilt and compared them.
 
 ``make views`` writes every view from the final database of one routed run
 under ``build/handoff``, and ``make views-update`` copies the timing models,
@@ -921,81 +922,64 @@ Two checks hold the views to the block:
    * - ``make model-check``
      - the interface ports of the ``func`` models at SS and FF, timed flat
        and through the model, within 5 ps
-     - pass on the R08 database with the remade models, clock-to-output
-       within 0.1 ps, setup and hold within 4.5 ps. R08's own models, with
-       the tool's tables, missed by 8.4 ps at ``fl_tx_data[78]`` at FF.
+     - pass on R11 at SS and FF, clock-to-output within 0.1 ps, setup and
+       hold within 4.5 ps. R08's models with the tool's own
+       clock-to-output tables had missed by 8.4 ps at ``fl_tx_data[78]``
+       at FF.
    * - sign-off ``rebuilt``
      - the committed models and abstract with the ones that ``make views``
        built, through the ``[[rebuilt]]`` entries of the sign-off
        configuration
-     - pass in R08's sign-off, 7 of 7 items, on the views committed at
-       6e67934. The remade models have not yet been through a sign-off.
+     - pass in R11's sign-off and release run, 7 of 7 items, on the views
+       committed at 50298c7.
 
-The ``capture`` models are not compared with the flat block. The views of
-R08 have no port buffer on ``clk_fl`` and ``clk_lk`` (see `Clock
-controllers`_).
+The ``capture`` models are not compared with the flat block.
 
 Open items
 ----------
 
-As of R08, these are open. Each sign-off miss stands in the pending list
-of the sign-off configuration with its figure and cause.
+As of R11 (release 1.0), sign-off passes, and these are open:
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - Figure (R08)
+     - Figure (R11)
      - Reason and state
-   * - Hold in ``shift``
-     - -31.6 ps at SS (40 endpoints), -23.0 ps at TT, -19.7 ps at FF
-     - register-domain held data into the fast domains' bank registers.
-       The ECO stage repaired it to +5.0 ps on R08's routed design (run
-       R10), and that result has not been signed off.
-   * - Hold at FF in ``func`` and ``capture``
-     - -4.9 ps on two and three scan links inside ``u_ds_crc68_gen``
-     - repaired with the shift hold by the ECO stage (run R10), not signed
-       off
-   * - A buffer at each fast clock port (sign-off ``electrical``
-       ``port_buffers`` and the ``clocks`` tree items)
-     - missed at ``clk_fl`` and ``clk_lk``
-     - each port drives its controller's gate and six flops directly. The
-       flow now puts one ``BUFx12f`` at each port (run R09), and the ECO
-       stage adds it to R08's routed design (run R10). Neither result has
-       been signed off.
-   * - Route of the ECO stage
-     - stopped five times with DRT-1231 in run R10
-     - the detailed route runs every pass over the whole design, 15 to 35
-       minutes a pass, and stopped each round on one or two untouched flop
-       pins without an access point (SE, SI, D). Neither a search for such
-       pins before routing nor the router taking the searched access
-       points kept it from stopping.
    * - Skew within ``clk_fl`` (own check, 80 ps)
-     - 96.1 ps at SS, 81.6 ps at FF
-     - the placement estimate put the fabric flops within 40 ps. Routed,
-       most came 17.6 ps earlier and the 1,061 flops under one long trunk
-       net 24.9 ps later (run R09).
+     - 96.9 ps at SS, 82.3 ps at FF
+     - one latency-balancing buffer of the tree builder drives seven leaf
+       buffers and a clock gate over 82 by 46 um, and its routed net makes
+       its 1,260 registers the latest (up to 75 ps of wire delay). The fix,
+       splitting such a net's loads by distance before the branches are
+       balanced, needs a full run (``runs/r11_eco_reroute.rst``). It
+       stands as a project row in the pending list.
    * - Insertion from the port (own check, 420 ps)
-     - 411.1 ps at SS (``clk_fl``), met
-     - the port buffer adds about 7 ps on the placement estimate (run
-       R09), which leaves little margin
-   * - Hold buffers and route time
-     - 12,401 hold buffers, over 5,000 of them on scan links, and a
-       detailed route of 4 h 11 min on 8 threads
-     - the scan order by hold skew cut the hold buffers at the clock tree
-       stage from 7,377 to 5,506 (run R09). No route has been run with it.
+     - 425.1 ps at SS (``clk_fl``)
+     - the port buffer that the ECO adds put every ``clk_fl`` register
+       9.2 to 16.0 ps later than in R08 (411.1 ps); the same late branch
+       holds the latest register.
+   * - Two full detailed routes in ``make signoff``
+     - 4 h 11 min (flow, 8 threads) and 2 h 40 min (ECO, 14 threads)
+     - the ECO routes every net again, since with the untouched wires kept
+       R10's route stopped five times on untouched pins without an access
+       point (DRT-1231), for a reason not found.
+   * - Hold buffers
+     - 12,401 in R08, 792 more from the ECO in ``shift``
+     - over 5,000 of R08's sit on scan links. The scan order by hold skew
+       cut them at the clock tree stage from 7,377 to 5,506 (run R09), but
+       it was not routed and is not in the flow.
    * - Reset check in four-state simulation
      - run on the synthesized netlist
      - Icarus cannot compile the RTL (packed array parameters and variable
        indexes into packed 2-D arrays)
    * - Clock arrivals in ``shift``
-     - 8,313 register clock pins not measured by the own clock check
+     - 8,313 register clock pins not measured by the own clock check (R08's
+       count)
      - OpenSTA gives no arrival behind clock gates that ``scan_en`` holds
        open. Sign-off's ``clocks`` check covers them, and ``shift`` has no
        skew or insertion target.
-   * - Timing models remade with flat-timed clock-to-output tables
-     - pass in ``make model-check`` on R08
-     - not yet through sign-off's ``rebuilt`` check
-   * - Release 1.0
-     - not made
-     - sign-off has not passed (*Barasat-FLC release notes*)
+   * - Capture simulation timing
+     - zero-delay run
+     - no simulator here back-annotates the kit's SDF (*Barasat-FLC scan
+       test*)
