@@ -168,7 +168,10 @@ Plan findings
        shift arrivals of the three domains match, and the flow's view
        restores the hold checks between domains, which ``func`` leaves
        false, so that repair pads them.
-     - sign-off ``slack`` (hold in ``shift``) on run R08
+     - sign-off ``slack`` (hold in ``shift``) on run R08 (-31.6 ps at SS,
+       against -219 ps in R05); the rest repaired by the ECO stage on
+       sign-off's shift view (review finding R22): hold in ``shift``
+       +14.8 ps at SS and +6.0 ps at FF in run R11 (``SIGNOFF PASS``)
    * - R18
      - ``scan_en`` is a constant in every mode, so nothing timed its fall
        against the first capture pulse.

@@ -2,7 +2,7 @@ Barasat-FLC scan test
 =====================
 
 Every flop of Barasat-FLC outside the two clock controllers is a scan flop
-(``SDFHx1`` to ``SDFHx3``), 11,905 in run R08. The flow stitches them into
+(``SDFHx1`` to ``SDFHx3``), 11,905 in runs R08 and R11. The flow stitches them into
 16 chains from ``scan_in[i]`` to ``scan_out[i]``, and each chain holds the
 flops of one clock domain only. The fast domains are captured at speed,
 one domain per pattern, by their on-chip clock controllers (``u_occ_fl``,
@@ -14,8 +14,10 @@ Chains
 
 ``make chain-map`` writes the chain map that sits beside this page. It
 gives each chain's ports, domain, clock and length, and its flops in order
-from ``scan_in`` with the inverters of every hop. The map of R08, made by
-``make chain-map STAGE=final`` from its final netlist, reads:
+from ``scan_in`` with the inverters of every hop. The map of R11, made by
+``make chain-map`` from its ``6_eco.v``, equals R08's (``make chain-map
+STAGE=final`` on R08's final netlist) line for line, since the ECO adds
+only buffers. It reads:
 
 ===========  ========  ===========  ======  ===============
 Chains       Domain    Clock        Flops   Flops a chain
@@ -29,7 +31,7 @@ In R05 the register chain was chain 6, and the fabric chains held 759 or
 760 flops.
 
 The SDFH flops have only a QN output, so every flop inverts the bit it
-shifts. No chain of R08 has an inverter between flops, so a bit comes out
+shifts. No chain of R11 has an inverter between flops, so a bit comes out
 of a chain inverted when the chain's length is odd. The longest chain sets
 the shift length at 791 cycles. A shorter chain gets padding bits first,
 and they fall out of its end. The controller flops (two-flop
@@ -212,12 +214,14 @@ the kit models, so it checks the function of the capture and the
 controllers' pulse count. The at-speed timing of launch and capture is
 the sign-off's ``capture`` mode at SS and FF.
 
-Results of R08
---------------
+Results of R11 and R08
+----------------------
 
-``make capture-sim CAPTURE_NETLIST=<R08>/6_final.v`` at commit 2d86bd6,
-seed 1, four simulations at a time (332 s in all). The netlist has 16
-chains, 11,905 flops and a shift of 791 cycles:
+``make capture-sim`` on R11's ``6_eco.v``, in ``make signoff`` at
+da3ca0e, seed 1, two simulations at a time (458 s in all), gave the same
+counts as R08's ``6_final.v`` at commit 2d86bd6 below, with 450 s and
+412 s for ``clk_fl`` and ``clk_lk``: the ECO added buffers only. The
+netlist has 16 chains, 11,905 flops and a shift of 791 cycles. R08:
 
 ==========  ======  =====  ======  ========  =======  =======  ==========  =======
 Domain      Chains  Flops  Pulses  Compared  Unknown  Changed  Mismatches  Seconds

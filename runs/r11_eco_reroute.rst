@@ -146,3 +146,55 @@ equiv, rtl, gatesim          pass (gatesim 24 of 24 runs)
 cell area                    10,238 um2 (R08 10,177)
 wire length                  572,231 um
 ===========================  ===============================================
+
+Own checks
+----------
+
+The same ``make signoff`` ran every own check after sign-off, with ``-j6``
+(``make -k checks``):
+
+=================  ======  ===================================================
+Check              Result  Figures
+=================  ======  ===================================================
+occ-sim            pass    36 runs over both controllers
+xcheck             pass    synthesized netlist
+scan-sim           pass    ``6_eco.v``: 16 chains, 11,905 flops
+capture-sim        pass    2 of 2 pulses per domain; 11,377 bits compared in
+                           clk_fl and 11,738 in clk_lk, no mismatch
+vt-share           pass    SLVT 3.3%; utilization 54.54% at floorplan, 55.20%
+                           placed, 60.63% routed
+clock-check        fail    clk_fl skew 96.9 ps at SS and 82.3 ps at FF over
+                           80; 425.1 ps from the port at SS over 420;
+                           clk_lk skew 36.3 ps, 341.0 ps from the port;
+                           315.7 and 242.5 ps from the controllers; narrowest
+                           phase 474.4 ps
+scan-en-check      pass    423.1 ps at worst (u_occ_fl, SS) against 1,750
+model-check        pass    SS and FF: setup and hold within 4.5 ps,
+                           clock-to-output within 0.1 ps
+=================  ======  ===================================================
+
+So ``make signoff`` ended with an error, on ``clock-check`` alone. The
+clock check's figures equal the hand analysis above (latest register
+425.1 ps, spread 96.9 ps). The miss stands as a project row in
+``signoff/pending`` (``own:clock-check:clk_fl``), with its cause.
+
+Release run
+-----------
+
+``signoff run signoff/barasat_flc.toml --release -j 6 --out
+build/signoff/release``, started beside the second ``make signoff`` once
+its sign-off had begun, on the same database and commit: ``SIGNOFF PASS
+barasat_flc: 30 passed; not applicable: frozen, antenna, levels, faults``
+(``runs/r11_release.txt``); its ``record`` check compared 20 of 20
+figures with those that ``make signoff`` had just written. The release
+run's bars include nothing that the first run's did not pass. This is
+release 1.0. A first pair of runs at 50298c7 was stopped once the stale
+pending rows showed (above); a first release run beside it was stopped
+too, unfinished.
+
+Power by mode was made again on R11 in the same clone after sign-off
+(``make power-modes-update POWER_RUN=R11``): func 84.95 mW at TT, shift
+20.86 mW, capture 193.18 mW a pulse and 20.88 mW over a pattern; static
+drop in func 2.13% (VDD) and 1.76% (VSS) against sign-off's 2.14% and
+1.84%. The chain map made from ``6_eco.v`` equals R08's but for its
+header.
