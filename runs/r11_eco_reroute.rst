@@ -186,8 +186,7 @@ build/signoff/release``, started beside the second ``make signoff`` once
 its sign-off had begun, on the same database and commit: ``SIGNOFF PASS
 barasat_flc: 30 passed; not applicable: frozen, antenna, levels, faults``
 (``runs/r11_release.txt``); its ``record`` check compared 20 of 20
-figures with those that ``make signoff`` had just written. The release
-run's bars include nothing that the first run's did not pass. This is
+figures with those that ``make signoff`` had just written. This is
 release 1.0. A first pair of runs at 50298c7 was stopped once the stale
 pending rows showed (above); a first release run beside it was stopped
 too, unfinished.
