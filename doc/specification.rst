@@ -697,8 +697,10 @@ This is the outline that joins the limits as the goal on
 ``die_area_um2`` at RTL freeze, and the flow has fixed it since. Run R08
 starts at 54.54% of the core at floorplan and reaches 55.20% after
 placement, since placement adds buffers; its routed design, with the clock
-trees and hold buffers, fills 60.42% of the core (R05: 56.3%, 57.0% and
-61.6%, before the RTL changes of R08).
+trees and hold buffers, fills 60.42% of the core, and R11, the signed-off
+release 1.0 (R08 after the ECO stage, ``make signoff`` at commit
+da3ca0e), 60.63% (R05: 56.3%, 57.0% and 61.6%, before the RTL changes of
+R08).
 
 The core is cut into three bands that follow the clocks. The middle band
 holds the two-clock SRAMs and is 36.18 um tall, which is one upright
@@ -751,3 +753,17 @@ with the specification's 42 mW, and the drop limit of 2.5% (17.5 mV at
 workload activity.
 
 Signals use M2 to M7, and M8 and M9 carry only power.
+
+Sign-off figures
+----------------
+
+Release 1.0 is run R11 (R08's routed design after the ECO stage), which
+``make signoff`` and ``signoff run --release`` both read as ``SIGNOFF
+PASS`` at commit da3ca0e. Against this specification's limits it gives:
+2.1583 clk_lk per flit each way (limit 2.2), a worst downstream latency of
+10.276 ns (7 clk_fl + 6 clk_lk, 13 ns), worst setup +17.6 ps and worst
+hold +6.0 ps over ``func``, ``shift`` and ``capture`` at SS, TT and FF,
+static drop of 2.14% on VDD and 1.84% on VSS in ``func`` (2.5%), and a
+die of 31,750 um2 (31,800). The project's own clock check misses two
+targets on ``clk_fl``: skew 96.9 ps at SS against 80, and 425.1 ps from
+the port against 420. The README gives every figure with its run.
