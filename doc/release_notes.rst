@@ -24,6 +24,11 @@ hash as when they were made, so no stage ran again):
 
 ``signoff/pending`` held only the row for CI's early run at that commit.
 
+The clone's build folder kept R08's stages and the ECO's result; the run
+did not start from an empty build. From empty, ``make signoff`` takes
+about ten hours here (two full detailed routes), longer than one working
+session of this machine, and that run has not been made.
+
 What is signed off
 ------------------
 
