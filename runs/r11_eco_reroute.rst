@@ -187,7 +187,9 @@ its sign-off had begun, on the same database and commit: ``SIGNOFF PASS
 barasat_flc: 30 passed; not applicable: frozen, antenna, levels, faults``
 (``runs/r11_release.txt``); its ``record`` check compared 20 of 20
 figures with those that ``make signoff`` had just written. This is
-release 1.0. A first pair of runs at 50298c7 was stopped once the stale
+release 1.0. Both runs read a build folder that kept R08's stages and the
+ECO's result; neither started from an empty build, which would take
+about ten hours with the two full detailed routes. A first pair of runs at 50298c7 was stopped once the stale
 pending rows showed (above); a first release run beside it was stopped
 too, unfinished.
 
