@@ -199,3 +199,9 @@ Power by mode was made again on R11 in the same clone after sign-off
 drop in func 2.13% (VDD) and 1.76% (VSS) against sign-off's 2.14% and
 1.84%. The chain map made from ``6_eco.v`` equals R08's but for its
 header.
+
+CI
+--
+
+``.ci/run`` with an empty ``HOME`` in clean clones passed at 2e50eed
+(21 min 18 s) and at 3749af6 (22 min 40 s), after R11's records.
