@@ -8,8 +8,9 @@ gives what the chip needs to place, connect, time, power and test a copy.
 
 The figures of this page come from run R11, release 1.0: R08's routed
 design (stages at commit 97a752c) after the ECO stage (commit 9c26b8a),
-signed off by ``make signoff`` and ``signoff run --release`` at commit
-da3ca0e, both ``SIGNOFF PASS``; the views were written from it at
+run through ``make signoff`` and ``signoff run --release`` at commit
+da3ca0e, both ``SIGNOFF PASS`` from the sign-off command; the design is
+not signed off, since the same run's own clock check failed; the views were written from it at
 50298c7. Where a figure is still R08's, its row says so; R11 changed
 neither the outline, the pins nor the scan chains. Each figure stands
 once, in a table with its run, so that a new run changes one row. The

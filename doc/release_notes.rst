@@ -4,6 +4,10 @@ Barasat-FLC release notes
 Release 1.0
 -----------
 
+Release 1.0 is not a signed-off design: its sign-off command read
+``SIGNOFF PASS``, but the project's own clock check of the same run failed
+(below), and by the specification's rule both must pass.
+
 Release 1.0 is the database of run R11 (``runs/r11_eco_reroute.rst``):
 R08's routed design, every stage to GDS at commit 97a752c, after the ECO
 stage of ``make eco`` at 9c26b8a (hold repair in ``shift``, ``func`` and
@@ -29,8 +33,8 @@ did not start from an empty build. From empty, ``make signoff`` takes
 about ten hours here (two full detailed routes), longer than one working
 session of this machine, and that run has not been made.
 
-What is signed off
-------------------
+What sign-off passed
+-------------------
 
 Setup and hold at every mode (``func``, ``shift``, ``capture``) and corner
 (SS, TT, FF): worst setup +17.6 ps (func and capture at SS), worst hold

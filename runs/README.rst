@@ -121,7 +121,7 @@ of the fast and slow corners. Each run has its record beside this file.
      - r10_eco.rst
    * - R11
      - 9c26b8a (``make eco``) on R08; da3ca0e (``make signoff``)
-     - ECO repairs, every net routed again, GDS; ``make signoff``: PASS
+     - ECO repairs, every net routed again, GDS; ``make signoff``: the sign-off command read PASS, the own clock check failed (clk_fl skew 96.9 ps, 425.1 ps from the port), so the design is not signed off
      - +17.6 (func and capture SS)
      - 0
      - +6.0 (FF, every mode); shift +14.8 at SS
