@@ -36,6 +36,16 @@ macro-views: $(MACRO_VIEWS)
 $(MACRO_VIEWS) &: $(PROJECT_DIR)/flow/macro_views.tcl
 	tclsh $< $(PROJECT_DIR)/build/views $(addprefix $(PLATFORM_DIR)/lib/NLDM/,$(notdir $(MACRO_VIEWS)))
 
+# Register views with the clock gates' when condition taken out, as sign-off
+# reads them, so that shift times the registers behind the gates
+GATE_VIEWS := $(PROJECT_DIR)/build/views/gates
+GATE_LIBS := $(foreach vt,L R SL,$(foreach corner,SS FF,$(GATE_VIEWS)/asap7sc7p5t_SEQ_$(vt)VT_$(corner)_nldm_220123.lib))
+
+$(GATE_LIBS): $(GATE_VIEWS)/%: $(PLATFORM_DIR)/lib/NLDM/%
+	mkdir -p $(@D)
+	sed '/timing_type : combinational_fall;/{n;/when : "(ENA) + (!ENA \* SE)";/d}' $< > $@
+	test "$$(cat $< | wc -l)" -gt "$$(cat $@ | wc -l)" || { echo "FAIL: no clock gate condition in $<"; rm $@; exit 1; }
+
 # Results kept across a new checkout
 # The flow decides by file dates, and a new checkout dates every source after
 # the results of an earlier build. When the flow's inputs hash as they did
@@ -53,7 +63,7 @@ $(MACRO_VIEWS) &: $(PROJECT_DIR)/flow/macro_views.tcl
 ECO_ONLY_INPUTS := $(PROJECT_DIR)/flow/eco.tcl
 FLOW_INPUTS := $(filter-out $(ECO_ONLY_INPUTS),$(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv $(PROJECT_DIR)/flow/*.tcl \
 	$(PROJECT_DIR)/flow/*.mk $(PROJECT_DIR)/flow/*.py $(PROJECT_DIR)/flow/sdc/*.sdc $(PROJECT_DIR)/flow/pins/*.pins)))
-FLOW_SETTINGS = DONT_USE_CELLS=$(DONT_USE_CELLS)
+FLOW_SETTINGS = DONT_USE_CELLS=$(DONT_USE_CELLS) HOLD_MODES=$(HOLD_MODES) HOLD_MARGIN_CTS=$(HOLD_MARGIN_CTS) HOLD_MARGIN_GRT=$(HOLD_MARGIN_GRT) HOLD_MACRO_MARGIN_GRT=$(HOLD_MACRO_MARGIN_GRT)
 FLOW_STAMP := $(FLOW_RESULTS)/inputs.sha1
 FLOW_INPUTS_SUM = $$({ cat $(FLOW_INPUTS); echo '$(FLOW_SETTINGS)'; } | sha1sum | cut -c1-40)
 RECORD_STAMP = echo "$(FLOW_INPUTS_SUM)" > $(FLOW_STAMP)
@@ -64,9 +74,9 @@ ECO_SETTINGS = ECO_STEPS=$(ECO_STEPS) ECO_REROUTE=$(ECO_REROUTE) ECO_HOLD_MARGIN
 ECO_STAMP := $(FLOW_RESULTS)/eco_inputs.sha1
 ECO_INPUTS_SUM = $$({ cat $(FLOW_INPUTS) $(ECO_INPUTS); echo '$(FLOW_SETTINGS) $(ECO_SETTINGS)'; } | sha1sum | cut -c1-40)
 
-restamp: $(MACRO_VIEWS)
+restamp: $(MACRO_VIEWS) $(GATE_LIBS)
 	@if [ -f $(FLOW_STAMP) ] && [ "$$(cat $(FLOW_STAMP))" = "$(FLOW_INPUTS_SUM)" ]; then \
-	  time=$$(stat -c %Y $(FLOW_INPUTS) $(ECO_INPUTS) $(MACRO_VIEWS) | sort -n | tail -1); \
+	  time=$$(stat -c %Y $(FLOW_INPUTS) $(ECO_INPUTS) $(MACRO_VIEWS) $(GATE_LIBS) | sort -n | tail -1); \
 	  time=$$((time + 1)); \
 	  find $(FLOW_WORK)/objects/asap7/barasat_flc/$(FLOW_VARIANT) -type f -exec touch -d @$$time {} + 2>/dev/null; \
 	  for file in $$(ls $(FLOW_RESULTS) | grep -v '^[0-9]') $$(ls $(FLOW_RESULTS) | grep '^[0-9]' | grep -v -e '^6_eco' -e '^6_.*\.gds$$' | sort) \
@@ -97,77 +107,108 @@ place: floorplan
 	$(RECORD_STAMP)
 
 # Scan chains, clock trees and repair, then routing, fill and GDS
+# After the clock tree stage and after global routing, hold is repaired once
+# more in each sign-off mode (flow/mode_hold.tcl, one session a mode, on the
+# clock gate views that sign-off times), and the result takes the stage's
+# database's place, so that the next stage starts from it.
 cts: place
 	$(ORFS) cts
+	$(MAKE) --no-print-directory $(FLOW_RESULTS)/4_2_hold.odb
 	$(RECORD_STAMP)
 
 route: cts
+	$(ORFS) grt
+	$(MAKE) --no-print-directory $(FLOW_RESULTS)/5_1_hold.odb
 	$(ORFS) route
 	$(RECORD_STAMP)
+
+# On R08, an endpoint's hold slack moved by -0.5 ps at the median from the
+# global route to the routed design, with 1% of flop endpoints losing over
+# 3.5 to 5.3 ps and the worst 10.6 ps where it started below 15 ps, and SRAM
+# data pins up to 13.1 ps. The global route stage keeps 10 ps on every
+# endpoint and 14 ps on SRAM pins; the clock tree stage only clears misses.
+HOLD_MODES ?= shift func capture
+HOLD_MARGIN_CTS ?= 0
+HOLD_MARGIN_GRT ?= 10
+HOLD_MACRO_MARGIN_GRT ?= 14
+
+# One session for each mode: $(call mode_hold,input,output stem,parasitics,margin)
+mode_hold = input=$(1); for mode in $(HOLD_MODES); do \
+	  $(5) HOLD_GATE_VIEWS=$(GATE_VIEWS) HOLD_MODE=$$mode HOLD_INPUT=$$input HOLD_PARASITICS=$(3) HOLD_MARGIN=$(4) \
+	    HOLD_OUTPUT=$(FLOW_RESULTS)/$(2)_$$mode.odb \
+	    $(ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/mode_hold.tcl RUN_LOG_NAME_STEM=$(2)_$$mode || exit 1; \
+	  input=$(FLOW_RESULTS)/$(2)_$$mode.odb; \
+	done; \
+	cp $$input $(FLOW_RESULTS)/$(2).odb
+
+$(FLOW_RESULTS)/4_2_hold.odb: $(FLOW_RESULTS)/4_1_cts.odb $(PROJECT_DIR)/flow/mode_hold.tcl $(GATE_LIBS)
+	$(call mode_hold,$<,4_2_hold,placement,$(HOLD_MARGIN_CTS))
+	cp $@ $(FLOW_RESULTS)/4_cts.odb
+	touch $@
+
+$(FLOW_RESULTS)/5_1_hold.odb: $(FLOW_RESULTS)/5_1_grt.odb $(PROJECT_DIR)/flow/mode_hold.tcl $(GATE_LIBS)
+	$(call mode_hold,$<,5_1_hold,global_routing,$(HOLD_MARGIN_GRT),HOLD_MACRO_MARGIN=$(HOLD_MACRO_MARGIN_GRT))
+	cp $@ $(FLOW_RESULTS)/5_1_grt.odb
+	touch $@
 
 final: route
 	$(ORFS) finish
 	$(RECORD_STAMP)
 
 # Repair of the routed design in a flow variant of its own
-# One session for each mode's hold repair (the first also buffers the clock
-# ports), then one that routes the touched nets; the flow's final report and
-# GDS steps run on its result as usual, which is copied back beside the
-# source as 6_eco.odb, .gds, .v, .spef and .sdc. A route that stops on
-# DRT-1231 (no access point) runs again with the nets of those pins routed
-# afresh, at most five times (with ECO_REROUTE = all there are no kept wires
-# for it to stop on).
+# One session for each mode's hold repair on the routed parasitics, then,
+# only if a repair added, resized or moved a cell, one that routes the nets
+# of those cells; the flow's final report and GDS steps run on its result,
+# which is copied back beside the source as 6_eco.odb, .gds, .v, .spef and
+# .sdc. With nothing repaired, the routed design itself is copied as 6_eco.
+# A route that stops on DRT-1231 (no access point) runs again with the nets
+# of those pins routed afresh, at most five times. ECO_REROUTE = all routes
+# every signal net again from its guide instead (R11: 2 h 40 min on 14
+# threads), which the kept wires of R10 needed.
 ECO_VARIANT := $(FLOW_VARIANT)_eco
 ECO_RESULTS := $(FLOW_WORK)/results/asap7/barasat_flc/$(ECO_VARIANT)
 ECO_LOGS := $(FLOW_WORK)/logs/asap7/barasat_flc/$(ECO_VARIANT)
 ECO_STEPS ?= shift func capture
 ORFS_ECO = $(subst FLOW_VARIANT=$(FLOW_VARIANT),FLOW_VARIANT=$(ECO_VARIANT),$(ORFS))
-ECO_ENV = ECO_SOURCE_DIR=$(FLOW_RESULTS) ECO_GATE_VIEWS=$(ECO_GATE_VIEWS) ECO_SPEF=$(FLOW_RESULTS)/6_final.spef ECO_TOUCHED=$(ECO_RESULTS)/touched.txt \
-	ECO_BLOCKED_PINS=$(ECO_RESULTS)/blocked_pins.txt ECO_REROUTE=$(ECO_REROUTE) \
-	ECO_HOLD_MARGIN_shift=$(ECO_HOLD_MARGIN_shift) ECO_HOLD_MARGIN_func=$(ECO_HOLD_MARGIN_func) ECO_HOLD_MARGIN_capture=$(ECO_HOLD_MARGIN_capture)
-
-# The route step routes every signal net again from its guide (ECO_REROUTE =
-# all): with the untouched wires kept, R10's five rounds each stopped on an
-# untouched pin without an access point. A full route moves hold slack by a
-# few picoseconds, so the repairs keep a margin above R10's 5, 3 and 3 ps.
-ECO_REROUTE ?= all
+ECO_ENV = ECO_SOURCE_DIR=$(FLOW_RESULTS) ECO_TOUCHED=$(ECO_RESULTS)/touched.txt \
+	ECO_BLOCKED_PINS=$(ECO_RESULTS)/blocked_pins.txt ECO_REROUTE=$(ECO_REROUTE)
+ECO_REROUTE ?= touched
 ECO_HOLD_MARGIN_shift ?= 10
 ECO_HOLD_MARGIN_func ?= 8
 ECO_HOLD_MARGIN_capture ?= 8
 
-# Register views with the clock gates' when condition taken out, as sign-off
-# reads them, so that shift times the registers behind the gates
-ECO_GATE_VIEWS := $(PROJECT_DIR)/build/views/gates
-ECO_GATE_LIBS := $(foreach vt,L R SL,$(foreach corner,SS FF,$(ECO_GATE_VIEWS)/asap7sc7p5t_SEQ_$(vt)VT_$(corner)_nldm_220123.lib))
-
-$(ECO_GATE_LIBS): $(ECO_GATE_VIEWS)/%: $(PLATFORM_DIR)/lib/NLDM/%
-	mkdir -p $(@D)
-	sed '/timing_type : combinational_fall;/{n;/when : "(ENA) + (!ENA \* SE)";/d}' $< > $@
-	test "$$(cat $< | wc -l)" -gt "$$(cat $@ | wc -l)" || { echo "FAIL: no clock gate condition in $<"; rm $@; exit 1; }
-
 eco: $(FLOW_RESULTS)/6_eco.odb
 
-$(FLOW_RESULTS)/6_eco.odb: $(FLOW_RESULTS)/6_final.odb $(PROJECT_DIR)/flow/eco.tcl $(wildcard $(PROJECT_DIR)/flow/sdc/*.sdc) $(ECO_GATE_LIBS)
+$(FLOW_RESULTS)/6_eco.odb: $(FLOW_RESULTS)/6_final.odb $(PROJECT_DIR)/flow/eco.tcl $(PROJECT_DIR)/flow/mode_hold.tcl \
+		$(wildcard $(PROJECT_DIR)/flow/sdc/*.sdc) $(GATE_LIBS)
 	mkdir -p $(ECO_RESULTS)
 	rm -f $(ECO_RESULTS)/touched.txt $(ECO_RESULTS)/blocked_pins.txt
-	input=$(FLOW_RESULTS)/6_final.odb; buffers=1; \
+	touch $(ECO_RESULTS)/touched.txt
+	input=$(FLOW_RESULTS)/6_final.odb; \
 	for step in $(ECO_STEPS); do \
-	  $(ECO_ENV) ECO_STEP=$$step ECO_INPUT=$$input ECO_OUTPUT=$(ECO_RESULTS)/6_eco_$$step.odb ECO_PORT_BUFFERS=$$buffers \
-	    $(ORFS_ECO) run RUN_SCRIPT=$(PROJECT_DIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_eco_$$step || exit 1; \
-	  input=$(ECO_RESULTS)/6_eco_$$step.odb; buffers=0; \
+	  HOLD_GATE_VIEWS=$(GATE_VIEWS) HOLD_MODE=$$step HOLD_INPUT=$$input HOLD_PARASITICS=$(FLOW_RESULTS)/6_final.spef \
+	    HOLD_MARGIN=$(ECO_HOLD_MARGIN_$$step) HOLD_OUTPUT=$(ECO_RESULTS)/6_eco_$$step.odb HOLD_TOUCHED=$(ECO_RESULTS)/touched.txt \
+	    $(ORFS_ECO) run RUN_SCRIPT=$(PROJECT_DIR)/flow/mode_hold.tcl RUN_LOG_NAME_STEM=6_eco_$$step || exit 1; \
+	  input=$(ECO_RESULTS)/6_eco_$$step.odb; \
 	done; \
+	if [ ! -s $(ECO_RESULTS)/touched.txt ]; then \
+	  echo "ECO: no cell repaired, the routed design stands as 6_eco"; \
+	  for kind in gds v spef sdc odb; do cp $(FLOW_RESULTS)/6_final.$$kind $(FLOW_RESULTS)/6_eco.$$kind || exit 1; done; \
+	  echo "$(ECO_INPUTS_SUM)" > $(ECO_STAMP); \
+	  exit 0; \
+	fi; \
 	for round in 1 2 3 4 5; do \
-	  $(ECO_ENV) ECO_STEP=route ECO_INPUT=$$input \
+	  $(ECO_ENV) ECO_INPUT=$$input \
 	    $(ORFS_ECO) run RUN_SCRIPT=$(PROJECT_DIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_eco_route && break; \
 	  cp $(ECO_LOGS)/6_eco_route.log $(ECO_LOGS)/6_eco_route_round$$round.log; \
 	  grep -o 'DRT-1231\] Pin [^ ]*' $(ECO_LOGS)/6_eco_route.log | cut -d' ' -f3 \
 	    >> $(ECO_RESULTS)/blocked_pins.txt || { echo "FAIL: ECO route stopped, and not on DRT-1231"; exit 1; }; \
 	  echo "ECO route round $$round stopped on DRT-1231: $$(wc -l < $(ECO_RESULTS)/blocked_pins.txt) pins to route afresh"; \
 	  test $$round -lt 5 || { echo "FAIL: ECO route still blocked after five rounds"; exit 1; }; \
-	done
-	$(ORFS_ECO) do-6_report do-gds
-	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
-	for kind in gds v spef sdc odb; do cp $(ECO_RESULTS)/6_final.$$kind $(FLOW_RESULTS)/6_eco.$$kind || exit 1; done
+	done; \
+	$(ORFS_ECO) do-6_report do-gds || exit 1; \
+	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc || exit 1; \
+	for kind in gds v spef sdc odb; do cp $(ECO_RESULTS)/6_final.$$kind $(FLOW_RESULTS)/6_eco.$$kind || exit 1; done; \
 	echo "$(ECO_INPUTS_SUM)" > $(ECO_STAMP)
 
 # Picture of the final layout

@@ -42,8 +42,10 @@ signoff_corner() {
 # Parasitics of one corner: sign-off's, then an explicit file, then the check's own extraction
 spef_for() {
     local corner=$1
-    if [ "${CLOCK_ESTIMATE:-0}" = 1 ]; then
+    if [ "${CLOCK_ESTIMATE:-0}" = 1 ] || [ "${CLOCK_ESTIMATE:-0}" = placement ]; then
         echo placement
+    elif [ "${CLOCK_ESTIMATE:-0}" = global_routing ]; then
+        echo global_routing
     elif [ "${CLOCK_SPEF:-}" = none ]; then
         echo none
     elif [ -n "${CLOCK_SPEF_DIR:-}" ] && [ -f "$CLOCK_SPEF_DIR/$(signoff_corner "$corner").spef" ]; then
@@ -79,6 +81,7 @@ for corner in $corners; do
     esac
     spef=$(spef_for "$corner")
     [ "$spef" = placement ] && echo "note: $corner corner on placement estimates, not extracted parasitics"
+    [ "$spef" = global_routing ] && echo "note: $corner corner on global-route estimates, not extracted parasitics"
     for mode in $modes; do
         sdc=${CLOCK_SDC_FILE:-${CLOCK_SDC_DIR:?}/$mode.sdc}
         result=$CLOCK_WORK/$mode.$corner.tsv

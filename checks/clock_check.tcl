@@ -49,7 +49,11 @@ set_propagated_clock [all_clocks]
 set parasitics [env_or CLOCK_SPEF ""]
 if {$parasitics eq "placement"} {
   source $::env(PLATFORM_DIR)/setRC.tcl
+  set_wire_rc -clock -layer M5
   estimate_parasitics -placement
+} elseif {$parasitics eq "global_routing"} {
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  estimate_parasitics -global_routing
 } elseif {$parasitics eq "none"} {
   puts "note: no parasitics, pin loads only"
 } elseif {[file exists $parasitics]} {
