@@ -66,7 +66,7 @@ FLOW_INPUTS := $(filter-out $(ECO_ONLY_INPUTS),$(sort $(wildcard $(PROJECT_DIR)/
 FLOW_SETTINGS = DONT_USE_CELLS=$(DONT_USE_CELLS) HOLD_MODES=$(HOLD_MODES) HOLD_MARGIN_CTS=$(HOLD_MARGIN_CTS) HOLD_MARGIN_GRT=$(HOLD_MARGIN_GRT) HOLD_MACRO_MARGIN_GRT=$(HOLD_MACRO_MARGIN_GRT)
 FLOW_STAMP := $(FLOW_RESULTS)/inputs.sha1
 FLOW_INPUTS_SUM = $$({ cat $(FLOW_INPUTS); echo '$(FLOW_SETTINGS)'; } | sha1sum | cut -c1-40)
-RECORD_STAMP = echo "$(FLOW_INPUTS_SUM)" > $(FLOW_STAMP)
+RECORD_STAMP = @echo "$(FLOW_INPUTS_SUM)" > $(FLOW_STAMP)
 ECO_INPUTS := $(ECO_ONLY_INPUTS) $(PROJECT_DIR)/flow/hold_fix.tcl $(PROJECT_DIR)/flow/scan_sizes.tcl \
 	$(sort $(wildcard $(PROJECT_DIR)/flow/sdc/*.sdc))
 ECO_SETTINGS = ECO_STEPS=$(ECO_STEPS) ECO_REROUTE=$(ECO_REROUTE) ECO_HOLD_MARGIN_shift=$(ECO_HOLD_MARGIN_shift) \
@@ -185,9 +185,10 @@ $(FLOW_RESULTS)/6_eco.odb: $(FLOW_RESULTS)/6_final.odb $(PROJECT_DIR)/flow/eco.t
 	rm -f $(ECO_RESULTS)/touched.txt $(ECO_RESULTS)/blocked_pins.txt
 	touch $(ECO_RESULTS)/touched.txt
 	input=$(FLOW_RESULTS)/6_final.odb; \
-	for step in $(ECO_STEPS); do \
+	for pair in $(foreach step,$(ECO_STEPS),$(step):$(ECO_HOLD_MARGIN_$(step))); do \
+	  step=$${pair%%:*}; \
 	  HOLD_GATE_VIEWS=$(GATE_VIEWS) HOLD_MODE=$$step HOLD_INPUT=$$input HOLD_PARASITICS=$(FLOW_RESULTS)/6_final.spef \
-	    HOLD_MARGIN=$(ECO_HOLD_MARGIN_$$step) HOLD_OUTPUT=$(ECO_RESULTS)/6_eco_$$step.odb HOLD_TOUCHED=$(ECO_RESULTS)/touched.txt \
+	    HOLD_MARGIN=$${pair#*:} HOLD_OUTPUT=$(ECO_RESULTS)/6_eco_$$step.odb HOLD_TOUCHED=$(ECO_RESULTS)/touched.txt \
 	    $(ORFS_ECO) run RUN_SCRIPT=$(PROJECT_DIR)/flow/mode_hold.tcl RUN_LOG_NAME_STEM=6_eco_$$step || exit 1; \
 	  input=$(ECO_RESULTS)/6_eco_$$step.odb; \
 	done; \
