@@ -253,6 +253,56 @@ Plan findings
        scan test procedure was corrected to match.
      - make capture-sim (R08's netlist: 2 of 2 pulses, 11,377 and 11,738
        bits compared, no mismatch); make capture-sim-case
+   * - Q1
+     - The README called the design signed off after run R11, while
+       ``make signoff`` exited with an error: the sign-off command read
+       ``SIGNOFF PASS`` and the project's own clock check failed in the
+       same run.
+     - high
+     - The case held. By the specification's rule both must pass in one
+       run. The README, run table, release notes and integration page now
+       say that R11's sign-off command passed and its clock check failed,
+       so the design is not signed off.
+     - README at 32c44d5
+   * - Q2
+     - ``clk_fl`` skew (96.9 ps against 80) and insertion from the port
+       (425.1 ps against 420) missed on R11 with a known cause, a balancing
+       buffer whose loads spread over 82 by 46 um, that no run had fixed.
+     - high
+     - The case held, and the cause was wider than one net. Four trees were
+       tried on R08's placement. The port buffers now go in before the
+       tree; wide tree nets below the top two levels are split, with the
+       copies beside their driver, before and after the balancing rounds;
+       a delay chain of the tree builder whose every branch is late is
+       taken out; far flops move by distance too; and the branches are
+       balanced again on the global route, within 30 ps of the latest and
+       no later than 385 ps from the port at SS.
+     - run R12: ``fabric_clk`` 342.0 to 381.4 ps and ``link_clk`` 258.0 to
+       293.3 ps on the global route (R08: 323.3 to 421.8 ps there)
+   * - Q3
+     - No clean rebuild fit in a session: the flow's hold repair did not
+       see ``shift`` as sign-off does, so the ECO had hold to repair and
+       routed every net again (two full detailed routes, about ten hours).
+     - high
+     - The case held. After the clock tree stage and after global routing
+       the flow repairs hold in ``shift``, ``func`` and ``capture`` on
+       sign-off's constraints and gate views, with margins from R08's
+       global-route-to-routed correlation (10 ps, 14 ps on SRAM pins). The
+       ECO routes only the nets of the cells it changes, and copies the
+       routed design when it changes none.
+     - run R12 (hold at global route in every mode); the run from an empty
+       build in one session is not yet made
+   * - Q4
+     - Hold buffers were about a sixth of the placed cells (12,401 in
+       R08, over 5,000 on scan links).
+     - medium
+     - The case held. The scan order by hold skew, reverted after R09, is
+       back: R09's worse global route came from the router's detours of
+       four clock trunk nets, not from the order, which alone ended
+       global route repair with 8,282 ``hold*`` cells against R08's
+       12,401 on the same tree.
+     - probe in the R12 record; run R12 (5,788 hold buffers at the clock
+       tree stage against R08's 7,398)
    * - S1
      - Cancel and rollback missed slots already in the downstream message
        queue when the link was loaded.

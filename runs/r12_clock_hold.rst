@@ -1,0 +1,176 @@
+R12: clock trees and hold repair at their cause
+================================================
+
+R12 rebuilds the clock tree and global route stages with the changes that
+R11's misses called for, on R08's placement, and routes the result. It is
+not yet the run from an empty build in one session that release 1.1 needs:
+the tree had to be tried four times at the clock tree and global route
+stages first, which took the first three hours of the session.
+
+Commands
+--------
+
+Synthesis, floorplan and placement ran in a new clone at 32c44d5 with an
+empty build folder, ``make place NUM_CORES=14`` (16 min). Their inputs are
+R08's, and ``3_place.odb`` came out equal to R08's to the byte, so the
+thread count does not change them. The clock tree changes were then tried
+on that placement in a scratch copy of the checkout (tries 1 to 5 below),
+and ``make final NUM_CORES=14`` ran in the clone at 4dec509 from the clock
+tree stage on, every stage on 14 threads.
+
+What changed in the flow
+------------------------
+
+* Clock port buffers before the tree (``flow/cts_pre.tcl``): a BUFx12f
+  beside each fast controller's clock gate drives the gate and the six
+  controller flops, so the tree builder and the balancing see it. The
+  ECO no longer adds it.
+* Wide tree nets split (``flow/cts_balance.tcl``): a buffer below the two
+  top levels of a tree whose three or more non-flop loads span over 80 um
+  has its loads grouped within 45 um, each group but the nearest on a copy
+  of the buffer that stands beside it. It runs before the balancing
+  rounds and again after them, since a round that takes a delay buffer out
+  moves its loads to the net above.
+* Shared delay chains (``flow/clock_branches.tcl``): a delay buffer of the
+  tree builder whose every branch is late by a buffer step or more is taken
+  out. Before, only a buffer that served one branch could go, so a whole
+  subtree held back by the builder's chain stayed late.
+* Far flops: a flop over 30 um from its leaf buffer moves to a nearer leaf
+  of its branch, as one with a slow edge did before.
+* Balancing on the global route (``flow/grt_post.tcl``): two rounds on
+  global-route parasitics before repair, each followed by an incremental
+  global route of the nets it changed. A branch the router sent on a detour
+  cannot come earlier, so the others are drawn to within 30 ps of the
+  latest, but no later than 385 ps from the port at SS.
+* Hold repair in every sign-off mode (``flow/mode_hold.tcl``): after the
+  clock tree stage and after global routing, one session per mode
+  (``shift``, ``func``, ``capture``) reads that mode's sign-off constraints
+  and the clock gate views without the ``when`` condition (review finding
+  R22), repairs hold at SS and FF, legalizes only the new cells and, on the
+  global route, routes their nets. The result replaces the stage's
+  database. The ECO stage runs the same script on the routed parasitics
+  and routes only the nets of cells it changed, or copies the routed
+  design when it changed none.
+* Scan order by hold skew (``flow/scan_order.tcl`` of 47fae96, R09).
+
+Hold margins
+------------
+
+The global route stage repairs to 10 ps on every endpoint and to 14 ps on
+SRAM pins. The margins come from R08's own correlation: the worst 5,000
+to 10,000 endpoints of each mode, timed on R08's global route
+(``5_1_grt.odb``, ``estimate_parasitics -global_routing``) and on its
+routed design (``6_final.spef``), with the gate views and each mode's
+sign-off constraints (``runs/scripts/hold_ends.tcl`` and
+``hold_compare.py``, run by hand):
+
+=============  ==========  ===========  =========  ==========================
+Mode           Endpoints   Median       1% worst   Worst (GRT slack at it)
+=============  ==========  ===========  =========  ==========================
+shift          4,094       -0.5 ps      -5.9 ps    -11.8 ps (11.0 ps)
+func           9,220       -0.5 ps      -6.0 ps    -14.0 ps (20.5 ps)
+capture        9,239       -0.5 ps      -6.0 ps    -14.0 ps (20.5 ps)
+=============  ==========  ===========  =========  ==========================
+
+The figures are routed minus global-route slack. By pin kind the 1% worst
+were 3.5 to 3.7 ps on scan inputs, 4.7 to 5.3 ps on data inputs and 7.8
+to 9.1 ps on SRAM pins, whose worst was 13.1 ps. The only endpoint that a
+10 ps margin would have left negative on the routed design is an SRAM
+write data pin (``u_ds_retry.u_ram_6``, 11.0 ps on the global route,
+-0.8 ps routed). On R08's global route 136 SRAM pins were under 12 ps and
+264 under 14 ps.
+
+Clock tree tries
+----------------
+
+Each try ran the clock tree stage on the same placement and then a global
+route with the balancing of ``grt_post.tcl``, from which each branch's
+arrivals were read (``runs/scripts/grt_tree.tcl``, run by hand, 6 to
+14 threads). Figures are the latest arrival from the ``clk_fl`` port at SS,
+as the balancing reads them, over every ``fabric_clk`` flop.
+
+=====  ===========================  ==============  ===================
+Try    Change                       Tree stage      Global route
+=====  ===========================  ==============  ===================
+1      port buffer, split of every  326.6-381.0     not routed
+       wide net, copies at groups   10,134 hold
+                                    buffers
+2      split of balancing buffers   320.7-351.7     338.1-418.1 after
+       only, shared late chains     7,980 hold      two rounds
+       taken out, hoists within     buffers
+       40 um
+3      split below the top two      310.7-351.7     316.7-390.1 after
+       levels, scan order of R09    7,773 hold      two rounds
+                                    buffers
+4      split again after the        325.6-361.1     330.2-514.6 before
+       rounds, 30 ps window         5,308 hold      balancing
+                                    buffers
+5      copies beside the driver,    320.7-350.2     340.2-434.1 after
+       385 ps cap                   5,808 hold      two rounds (one flop
+                                    buffers         at 434.1, the rest
+                                                    under 389)
+=====  ===========================  ==============  ===================
+
+What each try showed:
+
+1. Splitting the two top levels of the trees hung the copies on the root
+   net, which then spanned 227 um, and a delay chain of the tree builder
+   (``delaybuf_28`` to ``_32``) held seven clock gates 45 to 50 ps late,
+   which no single branch's buffer could take out.
+2. With the chain taken out, the placement estimate spread 31 ps, but on
+   the global route the ``fabric_clk_regs`` subtree under
+   ``clkbuf_4_2_0`` (nine leaves over 91 um) came 45 to 55 ps late.
+3. With that net split, its copies widened the net above
+   (``clkbuf_2_0_0``, six loads over 106 um), whose leaves then came late.
+4. Splitting again after the rounds, with copies at their groups, made
+   ``clkbuf_1_0_0_fabric_clk_regs`` drive seven loads over 188 um, and its
+   flops came up to 150 ps late on the global route. The 30 ps window then
+   drew the whole tree up to them (977 delay buffers), and the run was
+   stopped.
+5. With the copies beside their driver the nets above keep their span. One
+   flop (``u_ds_msg_queue.read_pointer[1]``) hung 71 um from its leaf
+   buffer, read a sharp enough edge on the estimate, and came 63 ps after
+   its leaf's other flops; the far-flop rule now also takes distance.
+
+The global router sends a few clock nets on detours in each run (probe of
+R09's global route below), so the tree stage cannot foresee every late
+branch, which is why the global route stage balances again on its own
+routes.
+
+Scan order
+----------
+
+R09's scan order by hold skew was reverted after its global route read
+worse before repair (-173.1 ps setup, -121.8 ps hold against R08's
+-124.8 and -58.4). A probe on R08's placement, each change alone, with
+the flow's own global route step at 4 threads, found why:
+
+=============================  =======  =======  ===========  ============
+Global route, before repair    R08      R09      Port buffer  Reorder
+                                                 only         only
+=============================  =======  =======  ===========  ============
+wire (mm)                      694.5    700.6    704.7        694.0
+worst setup (ps)               -124.8   -173.1   -290.2       -148.3
+worst hold (ps)                -58.4    -121.8   -82.9        -75.3
+hold endpoints under 10 ps     2,194    2,339    2,236        865
+hold buffers at the tree       7,398    5,506    7,377        5,523
+hold* cells after global       12,401   --       --           8,282
+route repair
+=============================  =======  =======  ===========  ============
+
+In R09's global route four trunk nets of the fabric tree
+(``clknet_0_fabric_clk``, ``clknet_1_0_0_fabric_clk``,
+``delaynet_16_clk_fl``, ``clknet_4_3_0_fabric_clk_regs``) came out 80 to
+115 um longer than in R08's, and about 2,500 flops clocked 40 to 99 ps
+later at FF. Timed with the other run's clock parasitics, R08's netlist
+read -125.4 ps of hold under R09's clock wires and R09's read -57.1 ps
+under R08's: the hold followed the clock wires, not the scan order. The
+worst setup of each run before repair was a data net on a detour, which
+``repair_design`` fixes first (R08 -10.7 ps, reorder alone -9.7 ps after
+it). Alone, the reorder finished the global route repair at +30.1 ps
+setup and +0.76 ps hold with no pin left (R08: +30.3 and -0.75 ps, 30
+pins left), with 906 hold buffers at global route and 8,282 ``hold*``
+cells in all against R08's 12,401. The order of 47fae96 is back in the
+flow unchanged. Whether the port buffer itself costs setup at global route
+could not be told from two runs each against the router's run-to-run
+detours.
