@@ -277,8 +277,9 @@ Plan findings
        taken out; far flops move by distance too; and the branches are
        balanced again on the global route, within 30 ps of the latest and
        no later than 385 ps from the port at SS.
-     - run R12: ``fabric_clk`` 342.0 to 381.4 ps and ``link_clk`` 258.0 to
-       293.3 ps on the global route (R08: 323.3 to 421.8 ps there)
+     - run R12, ``make clock-check`` on its global route: ``clk_fl`` skew
+       56.3 ps and 412.1 ps from the port at SS (R08's global route:
+       106.6 ps and 455.8 ps, routed 96.1 ps and 411.1 ps); not yet routed
    * - Q3
      - No clean rebuild fit in a session: the flow's hold repair did not
        see ``shift`` as sign-off does, so the ECO had hold to repair and

@@ -129,3 +129,16 @@ of the fast and slow corners. Each run has its record beside this file.
      - 0 (69 windows)
      - cell area 10,238 (sign-off)
      - r11_eco_reroute.rst
+   * - R12
+     - 32c44d5 (synthesis to placement), 2045f83 (clock trees and global
+       route)
+     - global route (clock trees and hold repair rebuilt on R08's
+       placement); detailed route stopped unfinished
+     - +30.8 at global route (flow view); +30.5 func, +544.1 shift
+     - 0
+     - +10.0 at global route in shift (+9.7 after its reroute), func and
+       capture
+     - 0
+     - 
+     - 66,047 cells, 9,432 hold
+     - r12_clock_hold.rst

@@ -174,3 +174,89 @@ cells in all against R08's 12,401. The order of 47fae96 is back in the
 flow unchanged. Whether the port buffer itself costs setup at global route
 could not be told from two runs each against the router's run-to-run
 detours.
+
+The run
+-------
+
+``make final NUM_CORES=14`` at 2045f83 ran the clock tree stage, its hold
+sessions and the global route stage. Two starts stopped in the global route
+stage's repair with ``[ERROR EST-0104] inconsistent parasitics state``
+after the balancing rounds: the tree's edits leave the estimator's record
+of changed nets set, and a global-route estimate does not clear it. A
+placement estimate before the global-route one does (tried by hand on the
+same tree: ``repair_design`` stopped without it and ran with it), and the
+third start went through. The stage figures repeated to the digit in all
+three starts.
+
+==========================  ==========  =========================================
+Stage (14 threads)          Time        Result
+==========================  ==========  =========================================
+synthesis                   3 min       equal to R08's
+floorplan                   2 min       equal to R08's
+placement                   13 min      ``3_place.odb`` equal to R08's
+clock trees                 10 min      14 flops far or slow, 6 moved; 7 wide
+                                        nets split with 12 copies, then 3 with
+                                        4; fabric flops 320.7 to 343.4 ps from
+                                        the port (placement estimate), link
+                                        263.9 to 281.4, register 315.3 to
+                                        320.4; before repair setup -16.1 ps,
+                                        hold -49.2 ps (3,567 endpoints); after
+                                        repair +44.7 and +6.8 ps, 5,788 hold
+                                        buffers (R08: 7,398)
+hold sessions (tree)        6 min       shift -14.5 to 0.0 ps (136 buffers);
+                                        func +5.2, capture +0.8 ps, nothing
+                                        to repair
+global route                30 min      balancing rounds put in 121 and 18
+                                        delay buffers and took 36 out; fabric
+                                        flops 342.0 to 381.4 ps, link 258.0 to
+                                        293.3, register 326.1 to 333.6 (R08:
+                                        fabric 323.3 to 421.8); before repair
+                                        setup -205.5 ps, hold -20.3 ps; after
+                                        repair +30.8 and +10.0 ps (629 hold
+                                        endpoints, 803 buffers)
+hold sessions (route)       7 min       shift -18.5 to +9.7 ps after routing
+                                        (549 buffers, 761 cells with the SRAM
+                                        pins' margin); func +10.0 ps (4
+                                        cells); capture -0.5 to +10.0 ps (35)
+==========================  ==========  =========================================
+
+The global route database holds 66,047 cells without fill and taps,
+9,432 of them ``hold*`` (1,587 driving a scan input) and 2,722 clock tree
+cells; R08's held 68,780 cells and 12,401 ``hold*`` cells (3,305 on scan
+inputs), and R11's ECO added 792 more.
+
+``make clock-check`` on the global route database, with global-route
+parasitics (``CLOCK_ESTIMATE=global_routing``, func and capture alike):
+
+=============================  =========  =========  =========  =========
+Global route                   R12 SS     R12 FF     R08 SS     R08 FF
+=============================  =========  =========  =========  =========
+``clk_fl`` skew                56.3 ps    47.7 ps    106.6 ps   92.6 ps
+``clk_fl`` from the port       412.1 ps   269.1 ps   455.8 ps   302.6 ps
+``clk_fl`` from the controller 323.1 ps   221.0 ps   --         --
+``clk_lk`` skew                38.7 ps    42.4 ps    --         --
+``clk_lk`` from the port       317.6 ps   217.5 ps   --         --
+=============================  =========  =========  =========  =========
+
+R08's routed design read 96.1 ps of skew and 411.1 ps from the port at SS,
+10.5 and 44.7 ps under its own global route, so the global route's clock
+figures are pessimistic here and R12's 56.3 and 412.1 ps leave margin
+against 80 and 420. Whether the routed design keeps it is the open
+question of this run.
+
+Detailed routing started at 09:51 UTC on 14 threads, nothing else
+running beside it, and was stopped before it finished, so R12 has no
+routed design, sign-off or own checks.
+
+``runs/r12_global_route.png`` is the global route database (cells, grid
+and SRAMs; it has no wires yet).
+
+Not done
+--------
+
+* Detailed route, ECO stage, sign-off and the own checks on R12.
+* ``make signoff`` from an empty build in one session: R12 ran
+  synthesis to placement in one start, and the clock tree and global route
+  stages after four tries of the tree on that placement.
+* The port buffer's own cost to setup at global route (see the scan order
+  probe) was not measured apart from the router's run-to-run detours.
