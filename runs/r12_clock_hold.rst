@@ -244,9 +244,17 @@ figures are pessimistic here and R12's 56.3 and 412.1 ps leave margin
 against 80 and 420. Whether the routed design keeps it is the open
 question of this run.
 
-Detailed routing started at 09:51 UTC on 14 threads, nothing else
-running beside it, and was stopped before it finished, so R12 has no
-routed design, sign-off or own checks.
+Detailed routing started at 09:51 UTC on 14 threads, with nothing else
+running beside it: pin access took 4 min 44 s, and the first pass ended
+after 36 min 47 s with 22,804 violations at a peak of 26.7 GB (R11's full
+route: 23,212 after its first pass of 35 min, 2 h 40 min in all). It was
+stopped there, so R12 has no routed design, sign-off or own checks, and
+its route time is not measured. Going by R11's passes, the route alone
+would take about 2 h 40 min, which puts the whole ``make signoff`` from
+an empty build at about five hours on this machine: about 1 h 15 min to
+the end of global routing, 2 h 40 min of detailed routing, and about
+1 h 10 min for fill, the ECO's sessions, picture, views, sign-off and the
+own checks.
 
 ``runs/r12_global_route.png`` is the global route database (cells, grid
 and SRAMs; it has no wires yet).
