@@ -130,15 +130,17 @@ of the fast and slow corners. Each run has its record beside this file.
      - cell area 10,238 (sign-off)
      - r11_eco_reroute.rst
    * - R12
-     - 32c44d5 (synthesis to placement), 2045f83 (clock trees and global
-       route)
-     - global route (clock trees and hold repair rebuilt on R08's
-       placement); detailed route stopped unfinished
-     - +30.8 at global route (flow view); +30.5 func, +544.1 shift
+     - 64fcca3 (``make signoff`` from an empty build, every stage on 14
+       threads); 2e37c3d (views, sign-off and own checks of ``6_final``)
+     - routed GDS in 3 h 53 min, no routing violation; the ECO route of
+       125 shift buffers stopped on DRT-1231 after 69 min and was stopped;
+       ``signoff run -D stage=final``: FAIL on taps only (72 cells over
+       30 um, two taps moved), 28 checks pass; every own check passes
+       (clk_fl skew 49.7 ps, 386.2 ps from the port)
+     - +17.2 (func and capture SS)
      - 0
-     - +10.0 at global route in shift (+9.7 after its reroute), func and
-       capture
+     - +3.2 (shift FF); +4.4 func and capture FF
      - 0
-     - 
-     - 66,047 cells, 9,432 hold
+     - 0 (69 windows)
+     - 66,025 cells, 9,432 hold; cell area 10,017 (sign-off)
      - r12_clock_hold.rst

@@ -2,10 +2,12 @@ R12: clock trees and hold repair at their cause
 ================================================
 
 R12 rebuilds the clock tree and global route stages with the changes that
-R11's misses called for, on R08's placement, and routes the result. It is
-not yet the run from an empty build in one session that release 1.1 needs:
-the tree had to be tried four times at the clock tree and global route
-stages first, which took the first three hours of the session.
+R11's misses called for, on R08's placement, and routes the result. The
+tree was first tried five times at the clock tree and global route stages
+on R08's placement (below); then ``make signoff`` ran from an empty build
+at 64fcca3 (`The run from an empty build`_) and reached a routed design
+whose own clock check passes, and whose sign-off fails on one item, taps
+(`Sign-off and own checks of the routed design`_).
 
 Commands
 --------
@@ -259,12 +261,164 @@ own checks.
 ``runs/r12_global_route.png`` is the global route database (cells, grid
 and SRAMs; it has no wires yet).
 
+The run from an empty build
+---------------------------
+
+``make signoff NUM_CORES=14 SIGNOFF_CORES=8 SIGNOFF_ARGS=--record`` ran
+in a new clone at 64fcca3 beside the locked limits, with ``build/`` linked
+to a new empty folder under /var/cache, started at 11:31 UTC, every stage
+on 14 threads and nothing else running beside the detailed route. The
+stages repeated the earlier R12 starts exactly: ``3_place.odb``,
+``4_cts.odb`` and ``5_1_grt.odb`` came out equal to theirs to the byte.
+
+==============================  ===========  ==================================
+Stage (14 threads)              Time         Result
+==============================  ===========  ==================================
+synthesis                       3 min 56 s   as before
+floorplan                       2 min 46 s   as before
+placement                       10 min 11 s  ``3_place.odb`` as before
+clock trees                     11 min 10 s  ``4_cts.odb`` as before (after its
+                                             hold sessions)
+hold sessions (tree)            4 min 51 s   shift -14.5 to 0.0 ps (136
+                                             buffers)
+global route                    31 min 45 s  ``5_1_grt.odb`` as before
+hold sessions (route)           7 min 52 s   as before
+detailed route                  2 h 33 min   0 violations; passes of 32 min
+                                             35 s (22,804 violations), 47 min
+                                             36 s (3,136), 33 min 50 s
+                                             (2,257), 17 min 51 s (71), 4 min
+                                             32 s (10), 24 s (10), 9 min 57 s
+                                             (0), after 4 min 47 s of pin
+                                             access;
+                                             peak 30,830,472 kB (the flow's
+                                             log), 32.9 GB used on the machine
+fill, final report, GDS         6 min 27 s   0 antenna violations
+ECO hold sessions               6 min 28 s   routed design before repair:
+                                             shift setup +574.8 ps, hold
+                                             +4.0 ps; func +17.2 and +9.9 ps;
+                                             capture +17.2 and +9.6 ps; shift
+                                             repaired to its 10 ps margin
+                                             with 125 buffers, func and
+                                             capture nothing (8 ps margin)
+ECO route, round 1              69 min       250 nets; passes of 27 min 48 s
+                                             (848 violations) and 30 min 29 s
+                                             (723), then stopped with
+                                             DRT-1231 on two pins of nets it
+                                             had not been given
+ECO route, round 2              2 min        stopped by hand at 16:41 UTC
+==============================  ===========  ==================================
+
+The routed design met hold in every mode on the flow's own view (the ECO
+sessions read sign-off's constraints, the gate views and the routed
+parasitics at SS and FF), so no ECO route was needed for hold itself; the
+shift margin of 10 ps made the ECO put in 125 buffers, and routing their
+250 nets on the routed design took as long as the detailed route's
+passes, since each pass of the router works over the whole die. Round 1
+then stopped with ``[ERROR DRT-1231] Pin
+u_link.u_ds_link_tx.skid_data\[168\]$_DFFE_PP_/SI does not have access
+point`` and the same on ``u_link.u_ds_link_tx.hold\[521\]$_DFFE_PP_/SE``,
+after the ECO script's own search for such pins before routing had found
+none (``FLW-0956 ... 0``). A second round would have cost another hour,
+which left no time for sign-off in the session, so the run was stopped
+there (``make signoff`` exited on the termination) and the routed design,
+``6_final``, was signed off instead: the configuration's ``-D
+stage=final`` and the checks' ``STAGE=final`` take it in place of
+``6_eco``, with nothing else changed.
+
+Sign-off and own checks of the routed design
+--------------------------------------------
+
+R12's views were built from ``6_final`` with ``make -j6 views
+STAGE=final`` (9 min) and committed (2e37c3d), and the clone taken to
+that commit, which changes no flow input. Then, on the same build:
+``signoff run signoff/barasat_flc.toml -D stage=final -j 8 --record``
+(36 min; ``runs/r12_signoff.txt`` is its output in full) and the own
+checks with ``STAGE=final``, two to four threads each, beside it.
+
+The sign-off command read ``SIGNOFF FAIL barasat_flc (not signed off): 28
+passed; failed: placement``. Its one failed item::
+
+    fail taps: 37.368 um (at most 30), from u_link.u_us_link_rx.beat[69]$_DFF_P_ at (140.67, 2.43) to a tap; 72 cells are too far
+
+Two taps of the bottom row, ``TAP_TAPCELL_ROW_0_4348`` and ``_4349``,
+stood at y = 2.97 and 4.86 um in ``6_final`` instead of 2.16 um. Their
+status, read in each stage's database: LOCKED in ``3_place.odb`` and
+``4_1_cts.odb``, PLACED in ``4_cts.odb`` (after the tree's hold
+sessions), moved in ``5_1_grt.odb``. ``flow/mode_hold.tcl`` locked the
+unchanged PLACED cells around its legalization and then set every LOCKED
+cell that is not a macro to PLACED, taps and edge cells included, and the
+global route stage's ``detailed_placement`` moved two of them. The script
+now sets back only the cells it locked (b8caedd); run again by hand on
+R12's ``4_1_cts.odb`` in ``shift``, it put in the same 136 buffers and
+left all 5,479 taps LOCKED where they were. R08 and R11, built before the
+hold sessions existed, passed this item.
+
+Against R11 (release 1.0, sign-off figures of ``runs/r11_signoff.txt``):
+
+==================================  ==================  ==================
+Figure                              R11                 R12 (``6_final``)
+==================================  ==================  ==================
+worst setup                         +17.6 ps            +17.2 ps
+worst hold                          +6.0 ps (FF)        +3.2 ps (shift FF)
+hold, func and capture at FF        +6.0 ps             +4.4 ps
+hold at SS                          +14.7 ps            +8.8 ps
+``clk_fl`` skew SS / FF             96.9 / 82.3 ps      49.7 / 42.6 ps
+``clk_fl`` from the port, SS        425.1 ps            386.2 ps
+``clk_fl`` from the controller, SS  315.7 ps            304.2 ps
+``clk_lk`` skew SS / FF             36.3 / 38.5 ps      43.4 / 32.6 ps
+``clk_lk`` from the port, SS        341.0 ps            296.9 ps
+clock slew (sign-off)               57.5 ps             36.8 ps
+placed cells (sign-off)             69,588              66,025
+``hold*`` cells                     13,193              9,432
+cell area (sign-off)                10,238 um2          10,017 um2
+power (func, TT)                    84.95 mW            85.79 mW
+static drop VDD / VSS               2.14 / 1.84%        2.06 / 1.79%
+routed wire                         572.2 mm            576.8 mm
+sign-off verdict                    PASS (29)           FAIL (28, taps)
+own clock check                     FAIL                PASS
+==================================  ==================  ==================
+
+The clock figures are ``make clock-check`` on sign-off's SS and FF
+parasitics, in ``func`` and ``capture`` alike; R11's ``hold*`` count is
+R08's 12,401 and the ECO's 792. The global route's clock check
+(56.3 ps skew, 412.1 ps from the port at SS) was 6.6 and 25.9 ps
+pessimistic against the routed design, as R08's had been.
+
+Own checks, all on ``6_final`` or its netlist: ``clock-check`` PASS (table
+above; pulse widths 473.6 ps low at worst), ``occ-sim`` PASS (36 runs),
+``scan-sim`` PASS (16 chains, 11,905 flops), ``capture-sim`` PASS (2 of 2
+pulses; 11,169 bits compared in ``clk_fl`` and 11,905 in ``clk_lk``, no
+mismatch, 591 s), ``xcheck`` PASS (synthesized netlist), ``vt-share``
+PASS (SLVT 3.7%; utilization 54.54% at floorplan, 55.20% placed, 59.88%
+routed), ``scan-en-check`` PASS (467.8 ps at worst against 1,750),
+``model-check`` PASS (setup and hold within 4.5 ps, clock-to-output
+within 0.2 ps, SS and FF, underated). The first start of ``model-check``
+was made without ``STAGE=final``, so its prerequisites named ``6_eco``
+and make started the ECO stage again; it was stopped after two hold
+sessions (the same figures and buffers as before, their logs overwritten)
+and run again with ``STAGE=final``.
+
+Hold of the flow against sign-off on the routed design: the ECO's
+``shift`` session read +4.0 ps before repair, sign-off +3.2 ps (shift,
+FF). The ``func`` and ``capture`` sessions read +9.9 and +9.6 ps on the
+netlist that the ``shift`` session had changed, with the parasitics of the
+design before it (the new buffers' nets had none: STA-1651 warnings), so
+they do not compare; sign-off read +4.4 ps at FF.
+
+``runs/layout.png`` is ``6_final.gds`` (``make picture``).
+``views/power_modes.txt`` and ``doc/scan_chain_map.txt`` were remade on
+R12 (``make power-modes-update POWER_RUN=R12 STAGE=final``, ``make
+chain-map STAGE=final``). ``signoff run --release`` was not run, since the
+sign-off does not pass.
+
 Not done
 --------
 
-* Detailed route, ECO stage, sign-off and the own checks on R12.
-* ``make signoff`` from an empty build in one session: R12 ran
-  synthesis to placement in one start, and the clock tree and global route
-  stages after four tries of the tree on that placement.
+* A run with the taps kept locked (b8caedd): the clock tree stage on.
+* ``make signoff`` from an empty build in one session: the ECO stage's
+  route stopped on DRT-1231 after 69 min; the ECO margin (10 ps in
+  ``shift``) is larger than R12's flow-to-sign-off difference, and its
+  route works over the whole die. Neither has been changed or run.
+* ``signoff run --release`` and release 1.1.
 * The port buffer's own cost to setup at global route (see the scan order
   probe) was not measured apart from the router's run-to-run detours.
