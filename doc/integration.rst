@@ -10,12 +10,19 @@ The figures of this page come from run R11, release 1.0: R08's routed
 design (stages at commit 97a752c) after the ECO stage (commit 9c26b8a),
 run through ``make signoff`` and ``signoff run --release`` at commit
 da3ca0e, both ``SIGNOFF PASS`` from the sign-off command; the design is
-not signed off, since the same run's own clock check failed; the views were written from it at
-50298c7. Where a figure is still R08's, its row says so; R11 changed
-neither the outline, the pins nor the scan chains. Each figure stands
-once, in a table with its run, so that a new run changes one row. The
-project's own clock check still misses two targets on ``clk_fl``, under
-`Open items`_.
+not signed off, since the same run's own clock check failed. Where a
+figure is still R08's, its row says so; R11 changed neither the outline,
+the pins nor the scan chains. Each figure stands once, in a table with its
+run, so that a new run changes one row.
+
+Run R12 (``runs/r12_clock_hold.rst``) rebuilt the clock trees and hold
+repair with the same outline, pins and chains, and its views are the
+committed ones now (commit 2e37c3d, from R12's routed ``6_final``). Its
+own clock check passes (``clk_fl`` skew 49.7 ps at SS, 386.2 ps from the
+port, 304.2 ps from the controller; ``clk_lk`` 43.4 ps, 296.9 ps and
+225.7 ps), but its sign-off fails on taps, so it is not a release. This
+page gives R12's figures only in `Views`_ and `Open items`_; the clock,
+power and scan sections still give R11's, and the README gives R12's.
 
 Outline and pins
 ----------------
@@ -889,9 +896,10 @@ The top sees each copy through an abstract and Liberty timing models, and
 gets the layout, netlists and parasitics for its own checks. The list of
 views and the model's known differences from the flat block are given in
 *Hand-off views of barasat_flc*, sections "Timing models" and "Abstract".
-The views committed now come from run R11. ``make views`` wrote them from
-R11's database (``6_eco.odb``) and ``make views-update`` committed them
-at 50298c7, before R11's sign-off, which rebuilt and compared them.
+The views committed now come from run R12. ``make views STAGE=final``
+wrote them from R12's routed database (``6_final.odb``) and ``make
+views-update STAGE=final`` committed them at 2e37c3d, before R12's
+sign-off, which rebuilt and compared them.
 
 ``make views`` writes every view from the final database of one routed run
 under ``build/handoff``, and ``make views-update`` copies the timing models,
@@ -923,53 +931,46 @@ Two checks hold the views to the block:
    * - ``make model-check``
      - the interface ports of the ``func`` models at SS and FF, timed flat
        and through the model, within 5 ps
-     - pass on R11 at SS and FF, clock-to-output within 0.1 ps, setup and
-       hold within 4.5 ps. R08's models with the tool's own
+     - pass on R12 at SS and FF, clock-to-output within 0.2 ps, setup and
+       hold within 4.5 ps (R11: 0.1 and 4.5 ps). R08's models with the tool's own
        clock-to-output tables had missed by 8.4 ps at ``fl_tx_data[78]``
        at FF.
    * - sign-off ``rebuilt``
      - the committed models and abstract with the ones that ``make views``
        built, through the ``[[rebuilt]]`` entries of the sign-off
        configuration
-     - pass in R11's sign-off and release run, 7 of 7 items, on the views
-       committed at 50298c7.
+     - pass in R12's sign-off, 7 of 7 items, on the views committed at
+       2e37c3d (R11: sign-off and release run on those of 50298c7).
 
 The ``capture`` models are not compared with the flat block.
 
 Open items
 ----------
 
-As of R11 (release 1.0), sign-off passes, and these are open:
+As of R12, these are open:
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - Figure (R11)
+     - Figure (R12)
      - Reason and state
-   * - Skew within ``clk_fl`` (own check, 80 ps)
-     - 96.9 ps at SS, 82.3 ps at FF
-     - one latency-balancing buffer of the tree builder drives seven leaf
-       buffers and a clock gate over 82 by 46 um, and its routed net makes
-       its 1,260 registers the latest (up to 75 ps of wire delay). The fix,
-       splitting such a net's loads by distance before the branches are
-       balanced, needs a full run (``runs/r11_eco_reroute.rst``). It
-       stands as a project row in the pending list.
-   * - Insertion from the port (own check, 420 ps)
-     - 425.1 ps at SS (``clk_fl``)
-     - the port buffer that the ECO adds put every ``clk_fl`` register
-       9.2 to 16.0 ps later than in R08 (411.1 ps); the same late branch
-       holds the latest register.
-   * - Two full detailed routes in ``make signoff``
-     - 4 h 11 min (flow, 8 threads) and 2 h 40 min (ECO, 14 threads)
-     - the ECO routes every net again, since with the untouched wires kept
-       R10's route stopped five times on untouched pins without an access
-       point (DRT-1231), for a reason not found.
+   * - Taps (sign-off ``placement``, 30 um)
+     - 72 cells over 30 um from a tap, 37.368 um at worst
+     - the flow's hold sessions after the clock tree freed the floorplan's
+       locked taps, and the global route stage moved two of the bottom
+       row. The flow keeps them locked since b8caedd; it needs a run from
+       the clock tree stage on. It stands as a row in the pending list.
+   * - ``make signoff`` within one session
+     - 3 h 53 min to the routed GDS (detailed route 2 h 33 min, 14
+       threads); the ECO's route stopped after 69 min
+     - the routed design meets hold without the ECO (+3.2 ps in sign-off),
+       but the ECO's 10 ps ``shift`` margin put in 125 buffers, whose route
+       works over the whole die and stopped on DRT-1231 on two untouched
+       pins. R12's ``6_final`` was signed off in place of ``6_eco``.
    * - Hold buffers
-     - 12,401 in R08, 792 more from the ECO in ``shift``
-     - over 5,000 of R08's sit on scan links. The scan order by hold skew
-       cut them at the clock tree stage from 7,377 to 5,506 (run R09), but
-       it was not routed and is not in the flow.
+     - 9,432 ``hold*`` cells, 1,587 on scan links
+     - R08 had 12,401 and 3,305, and R11's ECO 792 more.
    * - Reset check in four-state simulation
      - run on the synthesized netlist
      - Icarus cannot compile the RTL (packed array parameters and variable

@@ -1,6 +1,30 @@
 Barasat-FLC release notes
 =========================
 
+Release 1.1
+-----------
+
+Release 1.1 is not made. It was to be run R12: the clock trees and hold
+repair rebuilt at the cause of release 1.0's clock miss, built by ``make
+signoff`` from an empty build within one session and signed off with
+``signoff run --release``. R12 (``runs/r12_clock_hold.rst``) reached a
+routed GDS from an empty build at commit 64fcca3 in 3 h 53 min on 14
+threads, and its routed design passes every own check, the clock check
+included (``clk_fl`` skew 49.7 ps at SS against 80, 386.2 ps from the port
+against 420). Two things stand between it and the release:
+
+* The sign-off command read ``SIGNOFF FAIL`` on one item, taps (72 cells
+  over 30 um from a tap): the flow's hold sessions after the clock tree
+  freed the floorplan's locked taps, and the global route stage moved two.
+  The flow keeps them locked since b8caedd; that needs a run from the
+  clock tree stage on.
+* The ECO stage's route of 125 ``shift`` hold buffers, which the routed
+  design did not need for hold (sign-off read +3.2 ps without them),
+  stopped on DRT-1231 after 69 min, so ``make signoff`` did not end within
+  the session. R12's ``6_final`` was signed off in its place.
+
+``signoff run --release`` was not run on R12.
+
 Release 1.0
 -----------
 
@@ -77,10 +101,11 @@ Liberty model for ``func`` and for ``capture`` at each of SS, TT and FF
 without port drivers or loads), the model constraints and a top-level
 budget, under ``build/handoff``. ``make views-update`` copies the models,
 their constraints, the LEF and the budget into ``views/``, which sign-off
-compares with the rebuilt ones. The committed views are R11's (commit
-50298c7). ``make model-check`` compares the models with flat timing of
-the routed block (R11: setup and hold within 4.5 ps, clock-to-output
-within 0.1 ps). ``doc/integration.rst`` tells a chip team how to place,
-connect, time, power and test a copy; ``doc/scan_test.rst`` gives the
-scan test procedure and ``doc/power.rst`` the power by mode
-(``views/power_modes.txt``, remade on R11).
+compares with the rebuilt ones. The committed views are R12's
+(``6_final``, commit 2e37c3d). ``make model-check`` compares the models
+with flat timing of the routed block (R12: setup and hold within 4.5 ps,
+clock-to-output within 0.2 ps). ``doc/integration.rst`` tells a chip
+team how to place, connect, time, power and test a copy;
+``doc/scan_test.rst`` gives the scan test procedure and ``doc/power.rst``
+the power by mode (``views/power_modes.txt``, remade on R12 if its file
+says so, else R11's).

@@ -757,13 +757,17 @@ Signals use M2 to M7, and M8 and M9 carry only power.
 Sign-off figures
 ----------------
 
-Release 1.0 is run R11 (R08's routed design after the ECO stage), which
-``make signoff`` and ``signoff run --release`` both read as ``SIGNOFF
-PASS`` at commit da3ca0e. Against this specification's limits it gives:
-2.1583 clk_lk per flit each way (limit 2.2), a worst downstream latency of
-10.276 ns (7 clk_fl + 6 clk_lk, 13 ns), worst setup +17.6 ps and worst
-hold +6.0 ps over ``func``, ``shift`` and ``capture`` at SS, TT and FF,
-static drop of 2.14% on VDD and 1.84% on VSS in ``func`` (2.5%), and a
-die of 31,750 um2 (31,800). The project's own clock check misses two
-targets on ``clk_fl``: skew 96.9 ps at SS against 80, and 425.1 ps from
-the port against 420. The README gives every figure with its run.
+No run is signed off yet. The latest, run R12 (``make signoff`` from an
+empty build at commit 64fcca3, its routed design ``6_final`` signed off
+at 2e37c3d), gives against this specification's limits: 2.1583 clk_lk per
+flit each way (limit 2.2), a worst downstream latency of 10.276 ns (7
+clk_fl + 6 clk_lk, 13 ns), worst setup +17.2 ps and worst hold +3.2 ps
+over ``func``, ``shift`` and ``capture`` at SS, TT and FF, static drop of
+2.06% on VDD and 1.79% on VSS in ``func`` (2.5%), a die of 31,750 um2
+(31,800), and within ``clk_fl`` a skew of 49.7 ps at SS (80) and 386.2 ps
+from the port (420). Its sign-off fails on taps: 72 cells lie up to
+37.368 um from a tap (30), since two taps moved in the flow; every own
+check passes. Release 1.0 (run R11) read ``SIGNOFF PASS`` from the
+sign-off command but missed the ``clk_fl`` skew (96.9 ps) and port
+insertion (425.1 ps) in the own clock check. The README gives every
+figure with its run.
