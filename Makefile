@@ -70,7 +70,7 @@ RECORD_STAMP = @echo "$(FLOW_INPUTS_SUM)" > $(FLOW_STAMP)
 ECO_INPUTS := $(ECO_ONLY_INPUTS) $(PROJECT_DIR)/flow/hold_fix.tcl $(PROJECT_DIR)/flow/scan_sizes.tcl \
 	$(sort $(wildcard $(PROJECT_DIR)/flow/sdc/*.sdc))
 ECO_SETTINGS = ECO_STEPS=$(ECO_STEPS) ECO_REROUTE=$(ECO_REROUTE) ECO_HOLD_MARGIN_shift=$(ECO_HOLD_MARGIN_shift) \
-	ECO_HOLD_MARGIN_func=$(ECO_HOLD_MARGIN_func) ECO_HOLD_MARGIN_capture=$(ECO_HOLD_MARGIN_capture)
+	ECO_HOLD_MARGIN_func=$(ECO_HOLD_MARGIN_func) ECO_HOLD_MARGIN_capture=$(ECO_HOLD_MARGIN_capture) ECO_HOLD_TRIGGER=$(ECO_HOLD_TRIGGER)
 ECO_STAMP := $(FLOW_RESULTS)/eco_inputs.sha1
 ECO_INPUTS_SUM = $$({ cat $(FLOW_INPUTS) $(ECO_INPUTS); echo '$(FLOW_SETTINGS) $(ECO_SETTINGS)'; } | sha1sum | cut -c1-40)
 
@@ -176,6 +176,9 @@ ECO_REROUTE ?= touched
 ECO_HOLD_MARGIN_shift ?= 10
 ECO_HOLD_MARGIN_func ?= 8
 ECO_HOLD_MARGIN_capture ?= 8
+# A mode whose worst hold on the routed parasitics is at or above the
+# trigger (ps) is not repaired (flow/mode_hold.tcl, run R12).
+ECO_HOLD_TRIGGER ?= 2
 
 eco: $(FLOW_RESULTS)/6_eco.odb
 
@@ -188,7 +191,7 @@ $(FLOW_RESULTS)/6_eco.odb: $(FLOW_RESULTS)/6_final.odb $(PROJECT_DIR)/flow/eco.t
 	for pair in $(foreach step,$(ECO_STEPS),$(step):$(ECO_HOLD_MARGIN_$(step))); do \
 	  step=$${pair%%:*}; \
 	  HOLD_GATE_VIEWS=$(GATE_VIEWS) HOLD_MODE=$$step HOLD_INPUT=$$input HOLD_PARASITICS=$(FLOW_RESULTS)/6_final.spef \
-	    HOLD_MARGIN=$${pair#*:} HOLD_OUTPUT=$(ECO_RESULTS)/6_eco_$$step.odb HOLD_TOUCHED=$(ECO_RESULTS)/touched.txt \
+	    HOLD_MARGIN=$${pair#*:} HOLD_TRIGGER=$(ECO_HOLD_TRIGGER) HOLD_OUTPUT=$(ECO_RESULTS)/6_eco_$$step.odb HOLD_TOUCHED=$(ECO_RESULTS)/touched.txt \
 	    $(ORFS_ECO) run RUN_SCRIPT=$(PROJECT_DIR)/flow/mode_hold.tcl RUN_LOG_NAME_STEM=6_eco_$$step || exit 1; \
 	  input=$(ECO_RESULTS)/6_eco_$$step.odb; \
 	done; \
