@@ -9,7 +9,12 @@ other 43 mW. Supply comes from bumps on a 40 um grid for each rail, which
 feed the M9 straps under their 16 um pads (*Barasat-FLC specification*,
 section "Floorplan"). The figures below are those of run R11, release 1.0,
 and come from ``make power-modes`` on its database (see "Reproducing the
-figures").
+figures"). ``views/power_modes.txt`` now holds run R12's (``make
+power-modes-update POWER_RUN=R12 STAGE=final`` on R12's routed design),
+which differ from R11's by under 1% but for the clock trees: func 85.79 mW
+at TT (R11 84.95), shift 20.84 mW at TT and 18.36 at SS, a capture pulse
+192.98 mW, and static drop in func of 2.06% on VDD and 1.79% on VSS
+(sign-off); this page's tables were not brought to R12.
 
 Power by mode
 -------------

@@ -405,6 +405,27 @@ netlist that the ``shift`` session had changed, with the parasitics of the
 design before it (the new buffers' nets had none: STA-1651 warnings), so
 they do not compare; sign-off read +4.4 ps at FF.
 
+The ECO stage again, at baa368d, which leaves a mode whose worst hold on
+the routed parasitics is at or above 2 ps unrepaired (``make eco
+NUM_CORES=14`` on the same build, 17:28 to 17:38 UTC): ``shift`` read
+setup +574.8 ps and hold +4.0 ps, ``func`` and ``capture`` +17.2 and
++4.4 ps; nothing was repaired, and ``6_eco.odb``, ``.gds``, ``.v``,
+``.spef`` and ``.sdc`` came out equal to ``6_final``'s to the byte. The
+flow's figures on the routed design against sign-off's:
+
+==========  ===============  ===============  ===============
+Mode        Flow hold        Sign-off hold    Flow - sign-off
+==========  ===============  ===============  ===============
+shift       +4.0 ps          +3.2 ps (FF)     +0.8 ps
+func        +4.4 ps          +4.4 ps (FF)     0.0 ps
+capture     +4.4 ps          +4.4 ps (FF)     0.0 ps
+==========  ===============  ===============  ===============
+
+Setup read +17.2 ps in both. The logs of the first ECO sessions and route
+were kept outside the build before this (the first ``model-check`` start
+had already rewritten those of ``shift`` and ``func`` with the same
+figures).
+
 ``runs/layout.png`` is ``6_final.gds`` (``make picture``).
 ``views/power_modes.txt`` and ``doc/scan_chain_map.txt`` were remade on
 R12 (``make power-modes-update POWER_RUN=R12 STAGE=final``, ``make
@@ -416,9 +437,10 @@ Not done
 
 * A run with the taps kept locked (b8caedd): the clock tree stage on.
 * ``make signoff`` from an empty build in one session: the ECO stage's
-  route stopped on DRT-1231 after 69 min; the ECO margin (10 ps in
-  ``shift``) is larger than R12's flow-to-sign-off difference, and its
-  route works over the whole die. Neither has been changed or run.
+  route stopped on DRT-1231 after 69 min. Since baa368d the ECO repairs
+  only a mode under 2 ps, which R12's routed design is not, but a whole
+  run with it has not been made; an ECO that repairs still routes over
+  the whole die.
 * ``signoff run --release`` and release 1.1.
 * The port buffer's own cost to setup at global route (see the scan order
   probe) was not measured apart from the router's run-to-run detours.
