@@ -58,7 +58,7 @@ about ten hours here (two full detailed routes), longer than one working
 session of this machine, and that run has not been made.
 
 What sign-off passed
--------------------
+--------------------
 
 Setup and hold at every mode (``func``, ``shift``, ``capture``) and corner
 (SS, TT, FF): worst setup +17.6 ps (func and capture at SS), worst hold

@@ -230,15 +230,15 @@ inputs), and R11's ECO added 792 more.
 ``make clock-check`` on the global route database, with global-route
 parasitics (``CLOCK_ESTIMATE=global_routing``, func and capture alike):
 
-=============================  =========  =========  =========  =========
-Global route                   R12 SS     R12 FF     R08 SS     R08 FF
-=============================  =========  =========  =========  =========
-``clk_fl`` skew                56.3 ps    47.7 ps    106.6 ps   92.6 ps
-``clk_fl`` from the port       412.1 ps   269.1 ps   455.8 ps   302.6 ps
-``clk_fl`` from the controller 323.1 ps   221.0 ps   --         --
-``clk_lk`` skew                38.7 ps    42.4 ps    --         --
-``clk_lk`` from the port       317.6 ps   217.5 ps   --         --
-=============================  =========  =========  =========  =========
+================================  =========  =========  =========  =========
+Global route                      R12 SS     R12 FF     R08 SS     R08 FF
+================================  =========  =========  =========  =========
+``clk_fl`` skew                   56.3 ps    47.7 ps    106.6 ps   92.6 ps
+``clk_fl`` from the port          412.1 ps   269.1 ps   455.8 ps   302.6 ps
+``clk_fl`` from the controller    323.1 ps   221.0 ps   --         --
+``clk_lk`` skew                   38.7 ps    42.4 ps    --         --
+``clk_lk`` from the port          317.6 ps   217.5 ps   --         --
+================================  =========  =========  =========  =========
 
 R08's routed design read 96.1 ps of skew and 411.1 ps from the port at SS,
 10.5 and 44.7 ps under its own global route, so the global route's clock
