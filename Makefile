@@ -16,7 +16,10 @@ PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 # command line. DFFHQx4 is added because it has no scan twin.
 DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 
-ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+# The flow's own makefile is not safe to run in parallel (its grouped
+# results have rules of one output each), so it runs serially even under
+# make -j; the threads of each stage come from NUM_CORES.
+ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(PROJECT_DIR)/flow/config.mk \
 	PROJECT_DIR=$(PROJECT_DIR) \
 	WORK_HOME=$(FLOW_WORK) \
