@@ -7,14 +7,9 @@ Barasat-FLC draws about 85 mW in ``func`` at TT (0.7 V, 25 C), of which
 Liberty views carry no power. The logic, clock trees included, takes the
 other 43 mW. Supply comes from bumps on a 40 um grid for each rail, which
 feed the M9 straps under their 16 um pads (*Barasat-FLC specification*,
-section "Floorplan"). The figures below are those of run R11, release 1.0,
+section "Floorplan"). The figures below are those of run R13, release 1.1,
 and come from ``make power-modes`` on its database (see "Reproducing the
-figures"). ``views/power_modes.txt`` now holds run R12's (``make
-power-modes-update POWER_RUN=R12 STAGE=final`` on R12's routed design),
-which differ from R11's by under 1% but for the clock trees: func 85.79 mW
-at TT (R11 84.95), shift 20.84 mW at TT and 18.36 at SS, a capture pulse
-192.98 mW, and static drop in func of 2.06% on VDD and 1.79% on VSS
-(sign-off); this page's tables were not brought to R12.
+figures"), which also writes them to ``views/power_modes.txt``.
 
 Power by mode
 -------------
@@ -32,42 +27,42 @@ Power by mode
    * - func
      - TT
      - workload average
-     - 42.80
+     - 43.63
      - 42.15
-     - 84.95
-     - sign-off's ``power`` check of R11
+     - 85.78
+     - sign-off's ``power`` check of R13
    * - shift
      - TT
      - average while shifting
-     - 16.66
+     - 16.63
      - 4.20
-     - 20.86
-     - ``make power-modes`` on R11
+     - 20.83
+     - ``make power-modes`` on R13
    * - shift
      - SS
      - average while shifting
-     - 14.17
+     - 14.14
      - 4.20
-     - 18.37
-     - ``make power-modes`` on R11
+     - 18.34
+     - ``make power-modes`` on R13
    * - capture
      - TT
      - one 1 ns pulse
-     - 151.18
+     - 150.84
      - 42.00
-     - 193.18
-     - ``make power-modes`` on R11
+     - 192.84
+     - ``make power-modes`` on R13
    * - capture
      - TT
      - average over a load and capture
-     - 
-     - 
-     - 20.88
-     - ``make power-modes`` on R11
+     -
+     -
+     - 20.85
+     - ``make power-modes`` on R13
 
-For the switch's sixteen copies this gives 1.36 W in ``func``, 0.33 W in
-``shift``, and 3.09 W for the length of a pulse if all copies capture
-together.
+For the switch's sixteen copies this gives 1.37 W in ``func``,
+0.33 W in ``shift``, and 3.09 W for the length of a
+pulse if all copies capture together.
 
 The ``func`` figure is sign-off's own. Its activity comes from the bench
 run ``test=workload`` on the final netlist at TT with sign-off's
@@ -89,23 +84,19 @@ In ``capture`` the same rule applies at the pulses' rate: the flops of
 ``clk_fl`` and ``clk_lk`` change with probability one half at each 1 ns
 pulse, and the SRAMs draw their full-rate load. Every clock branch is
 counted as pulsing, gated branches included, so the per-pulse figure is an
-upper bound. The clock trees take 22.49 mW of it, against 13.06 mW in
-``func`` with the workload's clock gating.
+upper bound. The clock trees take 23.57 mW of it, against
+14.14 mW in ``func`` with the workload's clock gating.
 
 Capture window
 --------------
 
 A pattern is loaded in as many ``scan_clk`` cycles as the longest chain
-has flops, which is 791 in R08 and R11 (three of the ten ``clk_fl`` chains). One
+has flops, which is 791 in R13 (three of the ten ``clk_fl`` chains). One
 more ``scan_clk`` cycle holds the launch and capture pulses, and the block
 only leaks for the rest of it. Over that window of 792 cycles (7,920 ns)
-the energy is
-
-   791 x 10 ns x 20.86 mW + 2 x 1 ns x 193.18 mW + 8 ns x 0.11 mW = 165.4 nJ
-
-which averages to 20.88 mW. The pulses themselves add only 0.39 nJ, so the
-tester's average is the shift figure, while the supply sees 193 mW for the
-2 ns of the pulses.
+the energy is 165.1 nJ, which averages to 20.85 mW. The two
+pulses add 0.39 nJ of it, so the tester's average is the shift
+figure, while the supply sees 193 mW for the 2 ns of the pulses.
 
 Static IR drop
 --------------
@@ -126,43 +117,43 @@ figure beside them.
      - Sign-off
    * - func
      - VDD
-     - 84.95
-     - 14.90
-     - 2.13
-     - 2.14% (15.0 mV)
+     - 85.78
+     - 14.20
+     - 2.03
+     - 2.05% (14.3 mV)
    * - func
      - VSS
-     - 84.95
-     - 12.30
-     - 1.76
-     - 1.84% (12.9 mV)
+     - 85.78
+     - 12.00
+     - 1.71
+     - 1.79% (12.5 mV)
    * - shift
      - VDD
-     - 20.85
-     - 7.08
+     - 20.83
+     - 7.10
      - 1.01
      -
    * - shift
      - VSS
-     - 20.85
-     - 9.03
-     - 1.29
+     - 20.83
+     - 8.95
+     - 1.28
      -
    * - capture, one pulse
      - VDD
-     - 193.19
+     - 192.85
      - 51.10
      - 7.30
      -
    * - capture, one pulse
      - VSS
-     - 193.19
-     - 61.20
-     - 8.74
+     - 192.85
+     - 57.90
+     - 8.27
      -
 
-All rows are run R11, and the sign-off column is sign-off's ``ir`` check
-of R11.
+All rows are run R13, and the sign-off column is sign-off's ``ir`` check
+of R13.
 
 The sign-off limit of 2.5% per rail applies to ``func`` and is met there,
 and ``shift`` stays well below it. The capture figure is the static drop
@@ -176,11 +167,11 @@ table, as sign-off's ``ir`` check feeds it: every point becomes a 1.6 um
 square pin on the M9 strap below it, and the net's own full-height M9 pins
 are turned into plain strap wires first, so that they do not feed the
 straps end to end. In ``func`` the instance power is sign-off's own table
-of R11 with the SRAM loads added, so the two analyses differ only in the
+of R13 with the SRAM loads added, so the two analyses differ only in the
 grid's resistance. M8 and M9 take the values of the flow's final stage
 (8.4 and 8.9 mohm per um, which are 0.336 and 0.356 ohm per square), while
 sign-off uses the kit's 0.401 ohm per square on both. That explains why
-the drop here is 0.01 and 0.08 points below sign-off's.
+the drop here is 0.02 and 0.08 points below sign-off's.
 
 Note that the grid sessions read no Liberty, as sign-off's do not either.
 On R05, ``analyze_power_grid`` gave 2.99% on VDD in ``func`` for the same
@@ -202,18 +193,18 @@ given with ``POWER_RESULTS`` (the flow's results folder), ``POWER_SPEF``
 ``POWER_SDC_COMMIT`` takes the constraints of an earlier commit for a run
 built before they last changed.
 
-The figures above were made in a clone at da3ca0e whose build holds R11's
-ECO result and R11's sign-off output, with::
+The figures above were made in R13's clone, whose build holds R13's
+database and sign-off output, with::
 
-    make power-modes-update POWER_RUN=R11
+    make power-modes-update POWER_RUN=R13 STAGE=final POWER_SIGNOFF_DIR=build/signoff/final
 
-which takes ``6_eco.odb`` and ``6_eco.spef``. That extraction is the
+which takes ``6_final.odb`` and ``6_final.spef``, since R13 was signed off
+on its routed design. That extraction is the
 flow's own, and it serves both corners, as the kit has one set of rules.
-The constraints of the checkout are the ones R11 was signed off with. The
-load length is the target's default of 791 cycles, the longest chain. The
-generated table names its commit ``da3ca0e-dirty``: the clone's
-``runs/signoff.csv`` had just been rewritten by the sign-off run's
-``--record``. The case failed as it must, and the target passed. ``make
+The load length is the target's default of 791 cycles, the longest chain.
+The generated table names its commit ``7ceb74e-dirty``, since the clone's
+``runs/signoff.csv``, picture and chain map had just been rewritten. The
+case failed as it must, and the target passed. ``make
 power-modes-update`` copies the table into the committed power table of
 the hand-off views.
 
