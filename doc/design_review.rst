@@ -277,12 +277,12 @@ Plan findings
        taken out; far flops move by distance too; and the branches are
        balanced again on the global route, within 30 ps of the latest and
        no later than 385 ps from the port at SS.
-     - run R12, ``make clock-check`` on its routed design with sign-off's
-       parasitics: ``clk_fl`` skew 49.7 ps at SS and 42.6 ps at FF, 386.2 ps
-       from the port and 304.2 ps from the controller at SS; ``clk_lk``
-       43.4 ps, 32.6 ps and 296.9 ps (on its global route: 56.3 ps and
-       412.1 ps; R08's global route 106.6 ps and 455.8 ps, routed 96.1 ps
-       and 411.1 ps)
+     - runs R12 and R13, ``make clock-check`` on the routed design: R13
+       (release 1.1) ``clk_fl`` skew 49.0 ps at SS and 42.2 ps at FF,
+       384.4 ps from the port and 302.8 ps from the controller at SS;
+       ``clk_lk`` 42.4 ps, 31.7 ps and 295.7 ps (R12: 49.7 and 386.2 ps; on
+       R12's global route 56.3 ps and 412.1 ps; R08's global route 106.6 ps
+       and 455.8 ps, routed 96.1 ps and 411.1 ps)
    * - Q3
      - No clean rebuild fit in a session: the flow's hold repair did not
        see ``shift`` as sign-off does, so the ECO had hold to repair and
@@ -294,14 +294,16 @@ Plan findings
        global-route-to-routed correlation (10 ps, 14 ps on SRAM pins). The
        ECO routes only the nets of the cells it changes, and copies the
        routed design when it changes none.
-     - run R12: the routed design met hold in every mode without the ECO
-       (sign-off +3.2 ps at worst, shift at FF), so the hold part of the
-       case is shown. The rebuild in one session is not: ``make signoff``
-       from an empty build reached the routed GDS in 3 h 53 min, but the
-       ECO's 10 ps ``shift`` margin put in 125 buffers whose route took
-       69 min and stopped on DRT-1231 (R12 record). The case turned out
+     - runs R12 and R13: the routed design met hold in every mode without
+       the ECO (sign-off +3.2 ps and +1.5 ps at worst, ``shift`` at FF), so
+       the hold part of the case is shown. The rebuild in one session is
+       not: R13's ``make signoff`` from an empty build reached the routed
+       GDS in 3 h 25 min, but its ECO read +1.9 ps in ``shift``, under its
+       2 ps trigger, put in 117 buffers, and its route stopped on DRT-1231
+       on an untouched pin (R12: 125 buffers, 69 min, the same stop). The
+       routed design was signed off in the ECO's place. The case turned out
        wider than stated: an ECO route of a few nets costs as much as the
-       router's full passes here.
+       router's full passes here, and it stops on pins it did not touch.
    * - Q4
      - Hold buffers were about a sixth of the placed cells (12,401 in
        R08, over 5,000 on scan links).
@@ -311,9 +313,10 @@ Plan findings
        four clock trunk nets, not from the order, which alone ended
        global route repair with 8,282 ``hold*`` cells against R08's
        12,401 on the same tree.
-     - probe in the R12 record; run R12 (5,788 hold buffers at the clock
-       tree stage against R08's 7,398; 9,432 ``hold*`` cells in the routed
-       design, 1,587 on scan links, against R08's 12,401 and 3,305)
+     - probe in the R12 record; runs R12 and R13 (5,788 hold buffers at
+       the clock tree stage against R08's 7,398; R13's routed design holds
+       9,433 ``hold*`` cells, 1,586 on scan links, against R08's 12,401 and
+       3,305)
    * - S1
      - Cancel and rollback missed slots already in the downstream message
        queue when the link was loaded.
