@@ -6,30 +6,19 @@ the switch's 256-byte flits into a CXL 2 device's 68-byte flits and back.
 The switch places sixteen copies, one for each downstream port. This page
 gives what the chip needs to place, connect, time, power and test a copy.
 
-The figures of this page come from run R11, release 1.0: R08's routed
-design (stages at commit 97a752c) after the ECO stage (commit 9c26b8a),
-run through ``make signoff`` and ``signoff run --release`` at commit
-da3ca0e, both ``SIGNOFF PASS`` from the sign-off command; the design is
-not signed off, since the same run's own clock check failed. Where a
-figure is still R08's, its row says so; R11 changed neither the outline,
-the pins nor the scan chains. Each figure stands once, in a table with its
-run, so that a new run changes one row.
-
-Run R12 (``runs/r12_clock_hold.rst``) rebuilt the clock trees and hold
-repair with the same outline, pins and chains, and its views are the
-committed ones now (commit 2e37c3d, from R12's routed ``6_final``). Its
-own clock check passes (``clk_fl`` skew 49.7 ps at SS, 386.2 ps from the
-port, 304.2 ps from the controller; ``clk_lk`` 43.4 ps, 296.9 ps and
-225.7 ps), but its sign-off fails on taps, so it is not a release. This
-page gives R12's figures only in `Views`_ and `Open items`_; the clock,
-power and scan sections still give R11's, and the README gives R12's.
+The figures of this page come from run R13, release 1.1: the routed
+design of ``make signoff`` from an empty build at commit 0eaec5d, signed
+off by ``signoff run`` and ``signoff run --release`` and the own checks
+(``runs/r13_release.rst``). Each figure
+stands once, in a table with its run, so that a new run changes one row.
+Runs R05 to R13 share the outline, the pins and the scan chains' lengths.
 
 Outline and pins
 ----------------
 
 The outline is fixed in the flow's floorplan settings, so a later run
 cannot move it. Coordinates are in um from the die's south-west corner.
-The outline below is R08's and R11's, which is also R05's.
+The outline below is that of every run since R05.
 
 .. list-table::
    :header-rows: 1
@@ -50,11 +39,9 @@ The outline below is R08's and R11's, which is also R05's.
      - 218.43 x 136.35 um
      - 29,783 um2
 
-The routed block of R08 holds 74,259 cells without fill, 18,875 of them
-timing repair buffers, and 22 SRAM macros; R11's ECO added 794 cells
-(792 hold buffers and the two clock port buffers) and resized or moved
-36 more. Its 11,917 registers are the
-11,905 scan flops and the six flops of each clock controller.
+The routed block of R13 holds 66,025 cells without fill and taps,
+9,433 of them hold buffers, and 22 SRAM macros. Its 11,917 registers are
+the 11,905 scan flops and the six flops of each clock controller.
 
 Signal pins stand on three edges and none on the east edge. Each is a
 24 x 240 nm shape at the die edge, on M5 on the north and south edges and
@@ -82,9 +69,8 @@ track grid. The pitch therefore alternates between two track counts.
      - 118
      - 1.152 or 1.2 um
 
-Positions are pin centres as written in the abstract of run R08, which
-R11's abstract repeats unchanged. Every pin stands where it stood in R05, and the counts and pitches above are
-unchanged. On the north and south edges they are x coordinates, on the
+Positions are pin centres as written in the abstract of run R13. Every
+pin stands where it stood in R05. On the north and south edges they are x coordinates, on the
 west edge y coordinates. A bus is listed in pin order, so ``fl_rx_data[255:0]`` places
 bit 255 furthest west. Note that each data bus on the north and south edges
 runs away from the clock pin in the middle, bit 0 nearest to it.
@@ -341,11 +327,8 @@ rises. The controllers were rebuilt in this form after R05.
 Each fast clock port drives one ``BUFx12f_ASAP7_75t_SL`` beside its
 controller's clock gate (``clkbuf_port_clk_fl``, ``clkbuf_port_clk_lk``),
 and that buffer drives the gate and the controller's six flops, so that the
-port sees a single input. The flow takes the clock tree builder's buffers
-off the port nets to keep the insertion short, and the ECO stage puts this
-one buffer back (run R11). R08, the flow's own result, has none, and its
-sign-off failed its electrical ``port_buffers`` item and its ``clocks``
-tree items on that.
+port sees a single input. The flow places these buffers before the clock
+tree is built, so the tree is balanced with them in place.
 
 The register domain has no controller. Its mux (``u_clock_mux_reg``, an
 AO22) selects ``clk_reg`` or ``scan_clk`` by ``scan_mode`` without
@@ -358,7 +341,7 @@ resets and modes".
 Clock trees
 ~~~~~~~~~~~
 
-The project's own clock check (``make clock-check``) times R11's routed
+The project's own clock check (``make clock-check``) times R13's routed
 trees from each clock port to the registers, with the routed parasitics.
 The fast clocks give the same figures in ``func`` and ``capture``.
 "From the controller" is the latest register's arrival less that of the
@@ -374,53 +357,46 @@ controller's output.
      - Skew (ps)
    * - ``clk_fl``
      - SS
-     - 328.2 to 425.1
-     - 315.7
-     - 96.9
+     - 335.4 to 384.4
+     - 302.8
+     - 49.0
    * - ``clk_fl``
      - FF
-     - 200.9 to 283.2
-     - 222.8
-     - 82.3
+     - 207.5 to 249.7
+     - 205.2
+     - 42.2
    * - ``clk_lk``
      - SS
-     - 304.7 to 341.0
-     - 242.5
-     - 36.3
+     - 253.3 to 295.7
+     - 224.5
+     - 42.4
    * - ``clk_lk``
      - FF
-     - 184.3 to 222.8
-     - 168.5
-     - 38.5
+     - 163.3 to 195.1
+     - 154.2
+     - 31.7
    * - ``clk_reg``
      - SS
-     - 327.9 to 335.0
+     - 327.1 to 334.1
      -
-     - 7.1
+     - 7.0
    * - ``clk_reg``
      - FF
-     - 202.7 to 212.2
+     - 202.9 to 212.3
      -
-     - 9.4
+     - 9.5
    * - Target
      -
      - 420 at the latest register
      - 350
      - 80 within ``clk_fl`` and ``clk_lk``
 
-The skew of ``clk_fl`` misses its target at both corners, and its latest
-register lies 5.1 ps beyond the port limit at SS (see `Open items`_).
-The ``clk_reg`` rows are R08's: the register tree is the same in R11,
-but this page did not take its R11 figures over. The narrowest phase at
-the flops of a fast clock is 474.4 ps low (``clk_fl``, ``capture``, SS),
-against 450 ps. Sign-off's ``clocks`` check of R11 held the port
-registers, which the budgets below time, within 14.5 ps (``clk_fl``) and
-18.4 ps (``clk_lk``) of their mean arrival at SS (24.1 ps for ``clk_lk``
-at FF), against 50 ps, and the clock slew at the flops to 57.5 ps at TT,
-against 60 ps.
-
-The port buffer that the ECO adds is in these figures: it put every
-``clk_fl`` register 9.2 to 16.0 ps later than in R08.
+The narrowest phase at the flops of a fast clock is 473.7 ps low
+(``clk_fl``, ``capture``, SS), against 450 ps. Sign-off's ``clocks`` check
+of R13 held the clock slew at the flops to 37.9 ps, against 60 ps,
+and the port registers, which the budgets below time, within
+11.0 ps (``clk_fl``) and 20.5 ps (``clk_lk``) of their mean arrival at
+SS, and 14.2 and 17.2 ps at FF, against 50 ps.
 
 Test controller
 ~~~~~~~~~~~~~~~
@@ -441,21 +417,21 @@ does.
      - Run
    * - Scan shift through every chain, final netlist (``make scan-sim``)
      - 16 chains, 11,905 flops, no lost or flipped bit
-     - R11
+     - R13
    * - Controller pulses, synthesized netlist (``make occ-sim``)
      - exactly two pulses per capture, no phase under 450 ps across a mode
        change, 36 runs over both controllers
-     - R11
+     - R13
    * - At-speed capture per domain, final netlist (``make capture-sim``)
-     - 2 of 2 pulses in capture and prediction, 11,377 bits compared in
-       ``clk_fl`` and 11,738 in ``clk_lk``, no mismatch
-     - R11 netlist
+     - 2 of 2 pulses in capture and prediction, 11,169 bits compared in
+       ``clk_fl`` and 11,905 in ``clk_lk``, no mismatch
+     - R13 netlist
    * - Fall of ``scan_en`` at every scan flop and clock gate
        (``make scan-en-check``)
-     - 423.1 ps at worst (``u_occ_fl``, SS), against 1,750 ps
-     - R11
+     - 459.3 ps at worst (``u_occ_fl``, SS), against 1,750 ps
+     - R13
 
-The chains of R08 and R11 hold 768 or 769 flops in the link domain (chains 0 to
+The chains of R13 hold 768 or 769 flops in the link domain (chains 0 to
 4), 160 in the register domain (chain 5) and 790 or 791 in the fabric
 domain (chains 6 to 15), so a load takes 791 ``scan_clk`` cycles. The
 chain map and the tester's sequence are given in *Barasat-FLC scan test*,
@@ -582,7 +558,7 @@ reference.
 
 The budgets of ``func`` and ``capture`` are those of the budget file of
 the committed views, which repeats the mode constraints as signed off in
-R11. ``shift`` has no model, so its budgets stand only in the shift
+R13. ``shift`` has no model, so its budgets stand only in the shift
 constraints.
 
 .. list-table::
@@ -653,9 +629,8 @@ The top finds the reference of each clock in the budget file of the views
 (*Hand-off views of barasat_flc*, section "Budget"), which gives the mean
 arrival from the block's clock pin at each corner. Adding it to a budget
 gives the window at the block's clock pin. The arrivals are those of the
-model runs on the R11 database, with the constraints' derates, and
-include the port buffers of ``clk_fl`` and ``clk_lk`` (R08's were about
-20 ps and 15 ps earlier without them).
+model runs on the R13 database, with the constraints' derates, and
+include the port buffers of ``clk_fl`` and ``clk_lk``.
 
 .. list-table::
    :header-rows: 1
@@ -667,41 +642,41 @@ include the port buffers of ``clk_fl`` and ``clk_lk`` (R08's were about
      - FF (ps)
    * - ``func``
      - ``clk_fl``
-     - 323.4
-     - 247.3
-     - 207.4
+     - 320.7
+     - 244.3
+     - 204.4
    * - ``func``
      - ``clk_lk``
-     - 285.4
-     - 215.5
-     - 178.7
+     - 245.5
+     - 187.4
+     - 157.1
    * - ``func``
      - ``clk_reg``
-     - 294.6
-     - 224.8
-     - 188.4
+     - 294.8
+     - 224.9
+     - 188.3
    * - ``capture``
      - ``clk_fl``
-     - 322.9
-     - 246.9
-     - 207.1
+     - 320.5
+     - 244.1
+     - 204.2
    * - ``capture``
      - ``clk_lk``
-     - 285.1
-     - 215.2
-     - 178.4
+     - 245.3
+     - 187.2
+     - 156.9
    * - ``capture``
      - ``scan_clk``
-     - 453.5
-     - 344.1
-     - 287.5
+     - 466.8
+     - 354.5
+     - 296.5
 
-With the rebuilt controllers the functional clock passes the same two
-cells in ``func`` and ``capture``, so the fast clocks arrive within 0.4 ps
-of each other in the two modes. In ``capture`` the register domain runs on
-``scan_clk``, which arrives 158.2 ps later at SS than ``clk_reg`` does in
-``func``. The switch times its capture paths across the block's ports with
-the capture models. ``shift`` has no model, and the budget file gives no
+The functional clock passes the same two cells in ``func`` and
+``capture``, so the fast clocks arrive within 0.2 ps of each other in
+the two modes. In ``capture`` the register domain runs on ``scan_clk``,
+which arrives 172.0 ps later at SS than ``clk_reg`` does in ``func``.
+The switch times its capture paths across the block's ports with the
+capture models. ``shift`` has no model, and the budget file gives no
 ``scan_clk`` arrival for it, so the reference of the shift budgets is not
 yet available to the top.
 
@@ -844,10 +819,10 @@ The bump grid starts a quarter pitch (10 um) from the core's lower-left
 corner. The die is not a whole number of bump pitches wide or tall, so
 copies placed side by side at the die's size do not share one bump grid.
 
-Sign-off of R11 judged static IR drop on the routed design, with the
+Sign-off of R13 judged static IR drop on the routed design, with the
 activity of the bench's workload run in ``func`` at TT and the SRAM power
 of the specification. ``make power-modes`` gave the power and static drop
-of ``shift`` and ``capture`` on R11's database, as
+of ``shift`` and ``capture`` on R13's database, as
 *Barasat-FLC power and IR drop* describes. The drop is counted from the
 feed points, so the package and bumps are not included. Dynamic drop is not
 measured.
@@ -861,28 +836,28 @@ measured.
      - Run
    * - Static drop in ``func``, ``VDD``
      - 2.5% (17.5 mV)
-     - 2.14% (15.0 mV)
-     - R11, sign-off ``ir``
+     - 2.05% (14.3 mV)
+     - R13, sign-off ``ir``
    * - Static drop in ``func``, ``VSS``
      - 2.5% (17.5 mV)
-     - 1.84% (12.9 mV)
-     - R11, sign-off ``ir``
+     - 1.79% (12.5 mV)
+     - R13, sign-off ``ir``
    * - Power in ``func``, TT, workload
      -
-     - 84.95 mW, of which 42.15 mW in the SRAMs
-     - R11, sign-off ``power``
+     - 85.78 mW, of which 42.15 mW in the SRAMs
+     - R13, sign-off ``power``
    * - Power in ``shift``, TT
      -
-     - 20.86 mW while shifting at 100 MHz
-     - R11, ``make power-modes``
+     - 20.83 mW while shifting at 100 MHz
+     - R13, ``make power-modes``
    * - Static drop in ``shift``, ``VDD`` and ``VSS``
      - none in sign-off
-     - 1.01% (7.08 mV) and 1.29% (9.03 mV)
-     - R11, ``make power-modes``
+     - 1.01% (7.10 mV) and 1.28% (8.95 mV)
+     - R13, ``make power-modes``
    * - Power in ``capture``, TT
      -
-     - 193.18 mW during each 1 ns pulse, 20.88 mW over a pattern
-     - R11, ``make power-modes``
+     - 192.84 mW during each 1 ns pulse, 20.85 mW over a pattern
+     - R13, ``make power-modes``
 
 The ``shift`` and ``capture`` figures take every flop to toggle with
 probability one half at each edge, so the capture pulse is an upper
@@ -896,9 +871,9 @@ The top sees each copy through an abstract and Liberty timing models, and
 gets the layout, netlists and parasitics for its own checks. The list of
 views and the model's known differences from the flat block are given in
 *Hand-off views of barasat_flc*, sections "Timing models" and "Abstract".
-The views committed now come from run R12. ``make views STAGE=final``
-wrote them from R12's routed database (``6_final.odb``) and ``make
-views-update STAGE=final`` committed them at 2e37c3d, before R12's
+The views committed now come from run R13. ``make views STAGE=final``
+wrote them from R13's routed database (``6_final.odb``) and ``make
+views-update STAGE=final`` committed them at 7ceb74e, before R13's
 sign-off, which rebuilt and compared them.
 
 ``make views`` writes every view from the final database of one routed run
@@ -931,53 +906,46 @@ Two checks hold the views to the block:
    * - ``make model-check``
      - the interface ports of the ``func`` models at SS and FF, timed flat
        and through the model, within 5 ps
-     - pass on R12 at SS and FF, clock-to-output within 0.2 ps, setup and
-       hold within 4.5 ps (R11: 0.1 and 4.5 ps). R08's models with the tool's own
+     - pass on R13 at SS and FF, clock-to-output within 0.1 ps, setup and
+       hold within 4.5 ps. R08's models with the tool's own
        clock-to-output tables had missed by 8.4 ps at ``fl_tx_data[78]``
        at FF.
    * - sign-off ``rebuilt``
      - the committed models and abstract with the ones that ``make views``
        built, through the ``[[rebuilt]]`` entries of the sign-off
        configuration
-     - pass in R12's sign-off, 7 of 7 items, on the views committed at
-       2e37c3d (R11: sign-off and release run on those of 50298c7).
+     - pass in R13's sign-off and release run, 7 of 7 items, on the views
+       committed at 7ceb74e
 
 The ``capture`` models are not compared with the flat block.
 
 Open items
 ----------
 
-As of R12, these are open:
+As of R13, these are open:
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - Figure (R12)
+     - Figure (R13)
      - Reason and state
-   * - Taps (sign-off ``placement``, 30 um)
-     - 72 cells over 30 um from a tap, 37.368 um at worst
-     - the flow's hold sessions after the clock tree freed the floorplan's
-       locked taps, and the global route stage moved two of the bottom
-       row. The flow keeps them locked since b8caedd; it needs a run from
-       the clock tree stage on. It stands as a row in the pending list.
-   * - ``make signoff`` within one session
-     - 3 h 53 min to the routed GDS (detailed route 2 h 33 min, 14
-       threads); the ECO's route stopped after 69 min
-     - the routed design meets hold without the ECO (+3.2 ps in sign-off),
-       but the ECO's 10 ps ``shift`` margin put in 125 buffers, whose route
-       works over the whole die and stopped on DRT-1231 on two untouched
-       pins. R12's ``6_final`` was signed off in place of ``6_eco``.
+   * - ``make signoff`` in one run
+     - 3 h 25 min to the routed GDS; the ECO's route stopped on DRT-1231
+     - the ECO repaired ``shift`` at +1.9 ps of hold, under its 2 ps
+       trigger, with 117 buffers, and its route stopped on a pin it had not
+       touched. R13's routed design, ``6_final``, was signed off in its
+       place.
    * - Hold buffers
-     - 9,432 ``hold*`` cells, 1,587 on scan links
+     - 9,433 ``hold*`` cells, 1,586 on scan links
      - R08 had 12,401 and 3,305, and R11's ECO 792 more.
    * - Reset check in four-state simulation
      - run on the synthesized netlist
      - Icarus cannot compile the RTL (packed array parameters and variable
        indexes into packed 2-D arrays)
    * - Clock arrivals in ``shift``
-     - 8,313 register clock pins not measured by the own clock check (R08's
-       count)
+     - register clock pins behind clock gates not measured by the own
+       clock check (8,313 in R08)
      - OpenSTA gives no arrival behind clock gates that ``scan_en`` holds
        open. Sign-off's ``clocks`` check covers them, and ``shift`` has no
        skew or insertion target.

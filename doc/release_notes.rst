@@ -4,26 +4,52 @@ Barasat-FLC release notes
 Release 1.1
 -----------
 
-Release 1.1 is not made. It was to be run R12: the clock trees and hold
-repair rebuilt at the cause of release 1.0's clock miss, built by ``make
-signoff`` from an empty build within one session and signed off with
-``signoff run --release``. R12 (``runs/r12_clock_hold.rst``) reached a
-routed GDS from an empty build at commit 64fcca3 in 3 h 53 min on 14
-threads, and its routed design passes every own check, the clock check
-included (``clk_fl`` skew 49.7 ps at SS against 80, 386.2 ps from the port
-against 420). Two things stand between it and the release:
+Release 1.1 is the routed design of run R13 (``runs/r13_release.rst``),
+``6_final`` of ``make signoff`` from an empty build at commit 0eaec5d,
+with the views committed at 7ceb74e. It is signed off: on it the sign-off
+command read
 
-* The sign-off command read ``SIGNOFF FAIL`` on one item, taps (72 cells
-  over 30 um from a tap): the flow's hold sessions after the clock tree
-  freed the floorplan's locked taps, and the global route stage moved two.
-  The flow keeps them locked since b8caedd; that needs a run from the
-  clock tree stage on.
-* The ECO stage's route of 125 ``shift`` hold buffers, which the routed
-  design did not need for hold (sign-off read +3.2 ps without them),
-  stopped on DRT-1231 after 69 min, so ``make signoff`` did not end within
-  the session. R12's ``6_final`` was signed off in its place.
+* ``SIGNOFF PASS barasat_flc: 29 passed; not applicable: frozen, antenna,
+  levels, faults, record`` (``signoff run signoff/barasat_flc.toml -D
+  stage=final -j 6 --record``, ``runs/r13_signoff.txt``), and
+* ``SIGNOFF PASS barasat_flc: 30 passed; not applicable: frozen,
+  antenna, levels, faults`` (``signoff run
+  signoff/barasat_flc.toml -D stage=final --release -j 14``,
+  ``runs/r13_release.txt``),
 
-``signoff run --release`` was not run on R12.
+and every own check passed on it (clock-check, occ-sim, scan-sim and
+capture-sim on ``6_final.v``, xcheck, vt-share, scan-en-check,
+model-check). ``signoff/pending`` holds only the row of CI's early run.
+
+What changed from release 1.0:
+
+* The clock trees were rebuilt at the cause of release 1.0's miss: the
+  clock port buffers go in before the tree, wide tree nets are split,
+  shared delay chains are taken out, and the global route stage balances
+  the trees again on its own routes. ``clk_fl`` skew is 49.0 ps at SS
+  (release 1.0: 96.9 ps, against 80), and its latest register is 384.4 ps
+  from the port (425.1, against 420).
+* Hold is repaired in ``shift``, ``func`` and ``capture`` after the clock
+  tree and after global routing, with sign-off's constraints and the clock
+  gate views that time ``shift`` as sign-off does. The routed design meets
+  hold without an ECO: +1.5 ps at worst (``shift``, FF), +3.4 ps in
+  ``func`` and ``capture`` at FF. It carries 9,433 hold buffers, 1,586 on
+  scan links (release 1.0: 13,193, of which R08's 12,401 had 3,305 on scan
+  links).
+* Worst setup is +7.7 ps (release 1.0: +17.6 ps), static drop 2.05% on
+  VDD and 1.79% on VSS (2.14 and 1.84%), power 85.78 mW in ``func`` at TT
+  (84.95), clock slew 37.9 ps (57.5).
+* The outline, pins, scan chains, RTL and constraints are those of
+  release 1.0.
+
+What is open:
+
+* ``make signoff`` does not end in one run: the ECO stage repaired
+  ``shift`` at +1.9 ps of hold, under its 2 ps trigger, and its route
+  stopped on DRT-1231 on an untouched pin, so the routed design was
+  signed off in place of the ECO's. The flow took 3 h 25 min to the
+  routed GDS on 14 threads, detailed routing 2 h 12 min of it.
+* The README lists the other open items.
 
 Release 1.0
 -----------
@@ -101,11 +127,10 @@ Liberty model for ``func`` and for ``capture`` at each of SS, TT and FF
 without port drivers or loads), the model constraints and a top-level
 budget, under ``build/handoff``. ``make views-update`` copies the models,
 their constraints, the LEF and the budget into ``views/``, which sign-off
-compares with the rebuilt ones. The committed views are R12's
-(``6_final``, commit 2e37c3d). ``make model-check`` compares the models
-with flat timing of the routed block (R12: setup and hold within 4.5 ps,
-clock-to-output within 0.2 ps). ``doc/integration.rst`` tells a chip
+compares with the rebuilt ones. The committed views are R13's
+(``6_final``, commit 7ceb74e). ``make model-check`` compares the models
+with flat timing of the routed block (R13: setup and hold within 4.5 ps,
+clock-to-output within 0.1 ps). ``doc/integration.rst`` tells a chip
 team how to place, connect, time, power and test a copy;
 ``doc/scan_test.rst`` gives the scan test procedure and ``doc/power.rst``
-the power by mode (``views/power_modes.txt``, remade on R12 if its file
-says so, else R11's).
+the power by mode (``views/power_modes.txt``, R13's).

@@ -2,7 +2,7 @@ Barasat-FLC scan test
 =====================
 
 Every flop of Barasat-FLC outside the two clock controllers is a scan flop
-(``SDFHx1`` to ``SDFHx3``), 11,905 in runs R08 and R11. The flow stitches them into
+(``SDFHx1`` to ``SDFHx3``), 11,905 in runs R08 to R13. The flow stitches them into
 16 chains from ``scan_in[i]`` to ``scan_out[i]``, and each chain holds the
 flops of one clock domain only. The fast domains are captured at speed,
 one domain per pattern, by their on-chip clock controllers (``u_occ_fl``,
@@ -14,10 +14,9 @@ Chains
 
 ``make chain-map`` writes the chain map that sits beside this page. It
 gives each chain's ports, domain, clock and length, and its flops in order
-from ``scan_in`` with the inverters of every hop. The map of R11, made by
-``make chain-map`` from its ``6_eco.v``, equals R08's (``make chain-map
-STAGE=final`` on R08's final netlist) line for line, since the ECO adds
-only buffers. It reads:
+from ``scan_in`` with the inverters of every hop. The map of R13, made by
+``make chain-map STAGE=final`` from its ``6_final.v``, equals R12's line
+for line. It reads:
 
 ===========  ========  ===========  ======  ===============
 Chains       Domain    Clock        Flops   Flops a chain
@@ -31,7 +30,7 @@ In R05 the register chain was chain 6, and the fabric chains held 759 or
 760 flops.
 
 The SDFH flops have only a QN output, so every flop inverts the bit it
-shifts. No chain of R11 has an inverter between flops, so a bit comes out
+shifts. No chain of R13 has an inverter between flops, so a bit comes out
 of a chain inverted when the chain's length is odd. The longest chain sets
 the shift length at 791 cycles. A shorter chain gets padding bits first,
 and they fall out of its end. The controller flops (two-flop
@@ -214,21 +213,23 @@ the kit models, so it checks the function of the capture and the
 controllers' pulse count. The at-speed timing of launch and capture is
 the sign-off's ``capture`` mode at SS and FF.
 
-Results of R11 and R08
-----------------------
+Results of R13
+--------------
 
-``make capture-sim`` on R11's ``6_eco.v``, in ``make signoff`` at
-da3ca0e, seed 1, two simulations at a time (458 s in all), gave the same
-counts as R08's ``6_final.v`` at commit 2d86bd6 below, with 450 s and
-412 s for ``clk_fl`` and ``clk_lk``: the ECO added buffers only. The
-netlist has 16 chains, 11,905 flops and a shift of 791 cycles. R08:
+``make capture-sim`` on R13's ``6_final.v`` (``make checks STAGE=final``
+on the build of ``make signoff``), seed 1, four simulations at a time
+(518 s in all). The netlist has 16 chains, 11,905 flops and a shift of
+791 cycles. R12's netlist gave the same counts.
 
 ==========  ======  =====  ======  ========  =======  =======  ==========  =======
 Domain      Chains  Flops  Pulses  Compared  Unknown  Changed  Mismatches  Seconds
 ==========  ======  =====  ======  ========  =======  =======  ==========  =======
-``clk_fl``  10      7,903  2 / 2   11,377    528      2,660    0           463
-``clk_lk``  5       3,842  2 / 2   11,738    167      1,402    0           468
+``clk_fl``  10      7,903  2 / 2   11,169    736      2,181    0           759
+``clk_lk``  5       3,842  2 / 2   11,905    0        1,363    0           784
 ==========  ======  =====  ======  ========  =======  =======  ==========  =======
+
+R08's ``6_final.v`` (commit 2d86bd6, 450 s and 412 s) had compared 11,377
+and 11,738 bits, with 528 and 167 unknown.
 
 Pulses are the edges of the domain's clock at its flops in the capture
 and in the prediction. Compared counts the flops of all 16 chains whose
@@ -237,10 +238,10 @@ their loaded values. Changed counts the compared flops that the capture
 changed. Seconds add the run times of the domain's capture and prediction
 simulations, which run in parallel. Every sampled flop saw one edge per
 ``scan_clk`` pulse in the load and the unload. ``make capture-sim-case``
-on the same netlist failed as it must, with 2 mismatches in ``clk_fl``
+on R08's netlist failed as it must, with 2 mismatches in ``clk_fl``
 (the synchronizer itself and ``u_reg_bridge_fl.acknowledge``).
 
-With the gate of ``u_occ_fl`` held open in a copy of the same netlist,
+With the gate of ``u_occ_fl`` held open in a copy of R08's netlist,
 the check failed on 19 capture pulses, 4 prediction pulses and 3,955
 fabric edges in a load of 791 ``scan_clk`` pulses.
 

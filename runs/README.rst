@@ -144,3 +144,19 @@ of the fast and slow corners. Each run has its record beside this file.
      - 0 (69 windows)
      - 66,025 cells, 9,432 hold; cell area 10,017 (sign-off)
      - r12_clock_hold.rst
+   * - R13
+     - 0eaec5d (``make signoff`` from an empty build, every stage on 14
+       threads); 7ceb74e (views, sign-off, release run and own checks of
+       ``6_final``)
+     - routed GDS in 3 h 25 min, no routing violation; the ECO repaired
+       shift at +1.9 ps with 117 buffers and its route stopped on
+       DRT-1231, then was stopped; ``signoff run -D stage=final``: PASS,
+       29 checks; ``--release``: PASS, 30 checks; every own check passes
+       (clk_fl skew 49.0 ps, 384.4 ps from the port); release 1.1
+     - +7.7 (func and capture SS)
+     - 0
+     - +1.5 (shift FF); +3.4 func and capture FF
+     - 0
+     - 0 (69 windows)
+     - 66,025 cells, 9,433 hold; cell area 10,017 (sign-off)
+     - r13_release.rst
