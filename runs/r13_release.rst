@@ -207,7 +207,12 @@ Not done
   a mode at +1.9 ps of hold, and the ECO's route stopped on DRT-1231 on
   an untouched pin, as in R10 and R12. Why the router loses the access
   point of a pin that no repair touched is not understood, and each round
-  costs a first pass over the whole die.
+  costs a first pass over the whole die. Without an ECO route the whole
+  target would take about 4 h 30 min here. R13's worst ``shift`` hold fell
+  from +10.0 ps on the global route to +1.9 ps routed (R12: to +4.0 ps),
+  so more ``shift`` margin at the global route stage would keep the
+  routed design above the trigger; that needs a run from the global route
+  stage on and has not been tried.
 * The ECO's later sessions time the netlist of the ``shift`` session with
   the earlier parasitics.
 * The setup loss against R12 (+17.2 to +7.7 ps) was not traced to a path.
