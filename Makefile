@@ -63,7 +63,7 @@ $(GATE_LIBS): $(GATE_VIEWS)/%: $(PLATFORM_DIR)/lib/NLDM/%
 # only the ECO; its results are dated last, and only when that stamp holds.
 # The stage recipes in this file are not hashed: a change to one of them
 # needs its results removed.
-ECO_ONLY_INPUTS := $(PROJECT_DIR)/flow/eco.tcl
+ECO_ONLY_INPUTS := $(PROJECT_DIR)/flow/eco.tcl $(PROJECT_DIR)/flow/eco_contacts.tcl
 FLOW_INPUTS := $(filter-out $(ECO_ONLY_INPUTS),$(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv $(PROJECT_DIR)/flow/*.tcl \
 	$(PROJECT_DIR)/flow/*.mk $(PROJECT_DIR)/flow/*.py $(PROJECT_DIR)/flow/sdc/*.sdc $(PROJECT_DIR)/flow/pins/*.pins)))
 FLOW_SETTINGS = DONT_USE_CELLS=$(DONT_USE_CELLS) HOLD_MODES=$(HOLD_MODES) HOLD_MARGIN_CTS=$(HOLD_MARGIN_CTS) HOLD_MARGIN_GRT=$(HOLD_MARGIN_GRT) HOLD_MACRO_MARGIN_GRT=$(HOLD_MACRO_MARGIN_GRT)
@@ -164,10 +164,12 @@ final: route
 # of those cells; the flow's final report and GDS steps run on its result,
 # which is copied back beside the source as 6_eco.odb, .gds, .v, .spef and
 # .sdc. With nothing repaired, the routed design itself is copied as 6_eco.
-# A route that stops on DRT-1231 (no access point) runs again with the nets
-# of those pins routed afresh, at most five times. ECO_REROUTE = all routes
-# every signal net again from its guide instead (R11: 2 h 40 min on 14
-# threads), which the kept wires of R10 needed.
+# Kept wires that land on a pin on a gcell line, which stopped the route
+# with DRT-1231 (no access point) in R10, R12 and R13, are routed afresh
+# from the start (flow/eco_contacts.tcl). A route that still stops on
+# DRT-1231 runs again with the nets of those pins routed afresh, at most
+# five times. ECO_REROUTE = all, the fallback, routes every signal net
+# again from its guide instead (R11: 2 h 40 min on 14 threads).
 ECO_VARIANT := $(FLOW_VARIANT)_eco
 ECO_RESULTS := $(FLOW_WORK)/results/asap7/barasat_flc/$(ECO_VARIANT)
 ECO_LOGS := $(FLOW_WORK)/logs/asap7/barasat_flc/$(ECO_VARIANT)
@@ -185,7 +187,7 @@ ECO_HOLD_TRIGGER ?= 2
 
 eco: $(FLOW_RESULTS)/6_eco.odb
 
-$(FLOW_RESULTS)/6_eco.odb: $(FLOW_RESULTS)/6_final.odb $(PROJECT_DIR)/flow/eco.tcl $(PROJECT_DIR)/flow/mode_hold.tcl \
+$(FLOW_RESULTS)/6_eco.odb: $(FLOW_RESULTS)/6_final.odb $(ECO_ONLY_INPUTS) $(PROJECT_DIR)/flow/mode_hold.tcl \
 		$(wildcard $(PROJECT_DIR)/flow/sdc/*.sdc) $(GATE_LIBS)
 	mkdir -p $(ECO_RESULTS)
 	rm -f $(ECO_RESULTS)/touched.txt $(ECO_RESULTS)/blocked_pins.txt
