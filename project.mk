@@ -24,10 +24,13 @@ ci: function ci-place early
 # Full sign-off of the routed design, then the project's own checks
 # SIGNOFF_ARGS=--record writes runs/signoff.csv, which the record check
 # compares later runs with; commit it after a change that moves the figures.
+# Sign-off writes to SIGNOFF_OUT (checks/checks.mk), where the own checks
+# read its parasitics and power; a sign-off run kept elsewhere is checked
+# with SIGNOFF_OUT set to its folder.
 SIGNOFF_ARGS ?=
 
 signoff-run: $(MACRO_VIEWS)
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS)
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS)
 
 # Every stage to GDS, the ECO stage, the layout picture, the sign-off
 # command and every own check; each part runs even when an earlier one

@@ -26,7 +26,9 @@ VT_DESIGN ?= $(firstword $(wildcard $(addprefix $(FLOW_RESULTS)/,6_$(STAGE).odb 
 VT_FLOORPLAN_DB ?= $(FLOW_RESULTS)/2_floorplan.odb
 VT_PLACED_DB ?= $(FLOW_RESULTS)/3_place.odb
 CLOCK_DB ?= $(FLOW_RESULTS)/6_$(STAGE).odb
-CLOCK_SPEF_DIR ?= $(PROJECT_DIR)/build/signoff/barasat_flc/parasitics
+# Sign-off's output folder, from the project folder
+SIGNOFF_OUT ?= build/signoff/barasat_flc
+CLOCK_SPEF_DIR ?= $(abspath $(PROJECT_DIR)/$(SIGNOFF_OUT))/parasitics
 CLOCK_SPEF ?= $(wildcard $(FLOW_RESULTS)/6_$(STAGE).spef)
 SCAN_EN_DB ?= $(CLOCK_DB)
 SCAN_EN_SPEF_DIR ?= $(CLOCK_SPEF_DIR)

@@ -6,7 +6,7 @@
 POWER_RESULTS ?= $(FLOW_RESULTS)
 POWER_DB ?= $(POWER_RESULTS)/6_$(STAGE).odb
 POWER_SPEF ?= $(POWER_RESULTS)/6_$(STAGE).spef
-POWER_SIGNOFF_DIR ?= $(PROJECT_DIR)/build/signoff/barasat_flc
+POWER_SIGNOFF_DIR ?= $(abspath $(PROJECT_DIR)/$(SIGNOFF_OUT))
 # POWER_SDC_COMMIT takes the mode constraints of that commit instead of the
 # checkout's, for a run built before the constraints last changed.
 POWER_SDC_COMMIT ?=
