@@ -66,7 +66,8 @@ $(GATE_LIBS): $(GATE_VIEWS)/%: $(PLATFORM_DIR)/lib/NLDM/%
 ECO_ONLY_INPUTS := $(PROJECT_DIR)/flow/eco.tcl $(PROJECT_DIR)/flow/eco_contacts.tcl
 FLOW_INPUTS := $(filter-out $(ECO_ONLY_INPUTS),$(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv $(PROJECT_DIR)/flow/*.tcl \
 	$(PROJECT_DIR)/flow/*.mk $(PROJECT_DIR)/flow/*.py $(PROJECT_DIR)/flow/sdc/*.sdc $(PROJECT_DIR)/flow/pins/*.pins)))
-FLOW_SETTINGS = DONT_USE_CELLS=$(DONT_USE_CELLS) HOLD_MODES=$(HOLD_MODES) HOLD_MARGIN_CTS=$(HOLD_MARGIN_CTS) HOLD_MARGIN_GRT=$(HOLD_MARGIN_GRT) HOLD_MACRO_MARGIN_GRT=$(HOLD_MACRO_MARGIN_GRT)
+FLOW_SETTINGS = DONT_USE_CELLS=$(DONT_USE_CELLS) HOLD_MODES=$(HOLD_MODES) $(foreach stage,CTS GRT,$(foreach mode,$(HOLD_MODES),HOLD_MARGIN_$(stage)_$(mode)=$(HOLD_MARGIN_$(stage)_$(mode)))) \
+	HOLD_MACRO_MARGIN_GRT=$(HOLD_MACRO_MARGIN_GRT)
 FLOW_STAMP := $(FLOW_RESULTS)/inputs.sha1
 FLOW_INPUTS_SUM = $$({ cat $(FLOW_INPUTS); echo '$(FLOW_SETTINGS)'; } | sha1sum | cut -c1-40)
 RECORD_STAMP = @echo "$(FLOW_INPUTS_SUM)" > $(FLOW_STAMP)
@@ -131,13 +132,18 @@ route: cts
 # data pins up to 13.1 ps. The global route stage keeps 10 ps on every
 # endpoint and 14 ps on SRAM pins; the clock tree stage only clears misses.
 HOLD_MODES ?= shift func capture
-HOLD_MARGIN_CTS ?= 0
-HOLD_MARGIN_GRT ?= 10
+HOLD_MARGIN_CTS_shift ?= 0
+HOLD_MARGIN_CTS_func ?= 0
+HOLD_MARGIN_CTS_capture ?= 0
+HOLD_MARGIN_GRT_shift ?= 10
+HOLD_MARGIN_GRT_func ?= 10
+HOLD_MARGIN_GRT_capture ?= 10
 HOLD_MACRO_MARGIN_GRT ?= 14
 
-# One session for each mode: $(call mode_hold,input,output stem,parasitics,margin)
-mode_hold = input=$(1); for mode in $(HOLD_MODES); do \
-	  $(5) HOLD_GATE_VIEWS=$(GATE_VIEWS) HOLD_MODE=$$mode HOLD_INPUT=$$input HOLD_PARASITICS=$(3) HOLD_MARGIN=$(4) \
+# One session for each mode: $(call mode_hold,input,output stem,parasitics,stage)
+mode_hold = input=$(1); for pair in $(foreach mode,$(HOLD_MODES),$(mode):$(HOLD_MARGIN_$(4)_$(mode))); do \
+	  mode=$${pair%%:*}; \
+	  $(5) HOLD_GATE_VIEWS=$(GATE_VIEWS) HOLD_MODE=$$mode HOLD_INPUT=$$input HOLD_PARASITICS=$(3) HOLD_MARGIN=$${pair#*:} \
 	    HOLD_OUTPUT=$(FLOW_RESULTS)/$(2)_$$mode.odb \
 	    $(ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/mode_hold.tcl RUN_LOG_NAME_STEM=$(2)_$$mode || exit 1; \
 	  input=$(FLOW_RESULTS)/$(2)_$$mode.odb; \
@@ -145,12 +151,12 @@ mode_hold = input=$(1); for mode in $(HOLD_MODES); do \
 	cp $$input $(FLOW_RESULTS)/$(2).odb
 
 $(FLOW_RESULTS)/4_2_hold.odb: $(FLOW_RESULTS)/4_1_cts.odb $(PROJECT_DIR)/flow/mode_hold.tcl $(GATE_LIBS)
-	$(call mode_hold,$<,4_2_hold,placement,$(HOLD_MARGIN_CTS))
+	$(call mode_hold,$<,4_2_hold,placement,CTS)
 	cp $@ $(FLOW_RESULTS)/4_cts.odb
 	touch $@
 
 $(FLOW_RESULTS)/5_1_hold.odb: $(FLOW_RESULTS)/5_1_grt.odb $(PROJECT_DIR)/flow/mode_hold.tcl $(GATE_LIBS)
-	$(call mode_hold,$<,5_1_hold,global_routing,$(HOLD_MARGIN_GRT),HOLD_MACRO_MARGIN=$(HOLD_MACRO_MARGIN_GRT))
+	$(call mode_hold,$<,5_1_hold,global_routing,GRT,HOLD_MACRO_MARGIN=$(HOLD_MACRO_MARGIN_GRT))
 	cp $@ $(FLOW_RESULTS)/5_1_grt.odb
 	touch $@
 
@@ -164,6 +170,9 @@ final: route
 # of those cells; the flow's final report and GDS steps run on its result,
 # which is copied back beside the source as 6_eco.odb, .gds, .v, .spef and
 # .sdc. With nothing repaired, the routed design itself is copied as 6_eco.
+# Later mode sessions estimate the nets that earlier ones changed, and after
+# the route every mode is timed once more on the ECO's own extraction, which
+# must match its netlist (no STA-1651).
 # Kept wires that land on a pin on a gcell line, which stopped the route
 # with DRT-1231 (no access point) in R10, R12 and R13, are routed afresh
 # from the start (flow/eco_contacts.tcl). A route that still stops on
@@ -216,6 +225,14 @@ $(FLOW_RESULTS)/6_eco.odb: $(FLOW_RESULTS)/6_final.odb $(ECO_ONLY_INPUTS) $(PROJ
 	  test $$round -lt 5 || { echo "FAIL: ECO route still blocked after five rounds"; exit 1; }; \
 	done; \
 	$(ORFS_ECO) do-6_report do-gds || exit 1; \
+	for step in $(ECO_STEPS); do \
+	  HOLD_GATE_VIEWS=$(GATE_VIEWS) HOLD_MODE=$$step HOLD_INPUT=$(ECO_RESULTS)/6_final.odb HOLD_PARASITICS=$(ECO_RESULTS)/6_final.spef \
+	    HOLD_REPORT_ONLY=1 $(ORFS_ECO) run RUN_SCRIPT=$(PROJECT_DIR)/flow/mode_hold.tcl RUN_LOG_NAME_STEM=6_eco_timing_$$step || exit 1; \
+	  if grep -q STA-1651 $(ECO_LOGS)/6_eco_timing_$$step.log; then \
+	    echo "FAIL: the ECO's extraction does not match its netlist in $$step (STA-1651)"; exit 1; \
+	  fi; \
+	  grep 'FLW-0965' $(ECO_LOGS)/6_eco_timing_$$step.log || { echo "FAIL: no timing of $$step after the ECO"; exit 1; }; \
+	done; \
 	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc || exit 1; \
 	for kind in gds v spef sdc odb; do cp $(ECO_RESULTS)/6_final.$$kind $(FLOW_RESULTS)/6_eco.$$kind || exit 1; done; \
 	echo "$(ECO_INPUTS_SUM)" > $(ECO_STAMP)
