@@ -67,7 +67,7 @@ ECO_ONLY_INPUTS := $(PROJECT_DIR)/flow/eco.tcl $(PROJECT_DIR)/flow/eco_contacts.
 FLOW_INPUTS := $(filter-out $(ECO_ONLY_INPUTS),$(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv $(PROJECT_DIR)/flow/*.tcl \
 	$(PROJECT_DIR)/flow/*.mk $(PROJECT_DIR)/flow/*.py $(PROJECT_DIR)/flow/sdc/*.sdc $(PROJECT_DIR)/flow/pins/*.pins)))
 FLOW_SETTINGS = DONT_USE_CELLS=$(DONT_USE_CELLS) HOLD_MODES=$(HOLD_MODES) $(foreach stage,CTS GRT,$(foreach mode,$(HOLD_MODES),HOLD_MARGIN_$(stage)_$(mode)=$(HOLD_MARGIN_$(stage)_$(mode)))) \
-	HOLD_MACRO_MARGIN_GRT=$(HOLD_MACRO_MARGIN_GRT)
+	$(foreach mode,$(HOLD_MODES),HOLD_MACRO_MARGIN_GRT_$(mode)=$(HOLD_MACRO_MARGIN_GRT_$(mode)))
 FLOW_STAMP := $(FLOW_RESULTS)/inputs.sha1
 FLOW_INPUTS_SUM = $$({ cat $(FLOW_INPUTS); echo '$(FLOW_SETTINGS)'; } | sha1sum | cut -c1-40)
 RECORD_STAMP = @echo "$(FLOW_INPUTS_SUM)" > $(FLOW_STAMP)
@@ -126,25 +126,33 @@ route: cts
 	$(ORFS) route
 	$(RECORD_STAMP)
 
-# On R08, an endpoint's hold slack moved by -0.5 ps at the median from the
-# global route to the routed design, with 1% of flop endpoints losing over
-# 3.5 to 5.3 ps and the worst 10.6 ps where it started below 15 ps, and SRAM
-# data pins up to 13.1 ps. The global route stage keeps 10 ps on every
-# endpoint and 14 ps on SRAM pins; the clock tree stage only clears misses.
+# Hold margins at the clock tree and global route stages
+# From the global route to the routed design, shift hold falls most on
+# fabric input ports (their input delay follows the mean tree latency, which
+# falls 15 ps, while a leaf near the ports falls 13), on scan links and on
+# SRAM pins: among endpoints within 20 ps of their limit at global route, by
+# up to 8.8, 10.0 and 15.6 ps in runs R12 and R13. The global route stage
+# keeps shift 14 ps above its limit, and shift's SRAM pins 20, so that the
+# routed design stays above the ECO's 2 ps trigger with 2 ps to spare.
+# func and capture lost 1.4 ps at worst and keep 10 and 14. The clock tree
+# stage only clears misses.
 HOLD_MODES ?= shift func capture
 HOLD_MARGIN_CTS_shift ?= 0
 HOLD_MARGIN_CTS_func ?= 0
 HOLD_MARGIN_CTS_capture ?= 0
-HOLD_MARGIN_GRT_shift ?= 10
+HOLD_MARGIN_GRT_shift ?= 14
 HOLD_MARGIN_GRT_func ?= 10
 HOLD_MARGIN_GRT_capture ?= 10
-HOLD_MACRO_MARGIN_GRT ?= 14
+HOLD_MACRO_MARGIN_GRT_shift ?= 20
+HOLD_MACRO_MARGIN_GRT_func ?= 14
+HOLD_MACRO_MARGIN_GRT_capture ?= 14
 
 # One session for each mode: $(call mode_hold,input,output stem,parasitics,stage)
-mode_hold = input=$(1); for pair in $(foreach mode,$(HOLD_MODES),$(mode):$(HOLD_MARGIN_$(4)_$(mode))); do \
-	  mode=$${pair%%:*}; \
-	  $(5) HOLD_GATE_VIEWS=$(GATE_VIEWS) HOLD_MODE=$$mode HOLD_INPUT=$$input HOLD_PARASITICS=$(3) HOLD_MARGIN=$${pair#*:} \
-	    HOLD_OUTPUT=$(FLOW_RESULTS)/$(2)_$$mode.odb \
+mode_hold = input=$(1); \
+	for set in $(foreach mode,$(HOLD_MODES),$(mode):$(HOLD_MARGIN_$(4)_$(mode)):$(HOLD_MACRO_MARGIN_$(4)_$(mode))); do \
+	  mode=$${set%%:*}; margins=$${set#*:}; macro=$${margins#*:}; \
+	  env $${macro:+HOLD_MACRO_MARGIN=$$macro} HOLD_GATE_VIEWS=$(GATE_VIEWS) HOLD_MODE=$$mode HOLD_INPUT=$$input \
+	    HOLD_PARASITICS=$(3) HOLD_MARGIN=$${margins%%:*} HOLD_OUTPUT=$(FLOW_RESULTS)/$(2)_$$mode.odb \
 	    $(ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/mode_hold.tcl RUN_LOG_NAME_STEM=$(2)_$$mode || exit 1; \
 	  input=$(FLOW_RESULTS)/$(2)_$$mode.odb; \
 	done; \
@@ -156,7 +164,7 @@ $(FLOW_RESULTS)/4_2_hold.odb: $(FLOW_RESULTS)/4_1_cts.odb $(PROJECT_DIR)/flow/mo
 	touch $@
 
 $(FLOW_RESULTS)/5_1_hold.odb: $(FLOW_RESULTS)/5_1_grt.odb $(PROJECT_DIR)/flow/mode_hold.tcl $(GATE_LIBS)
-	$(call mode_hold,$<,5_1_hold,global_routing,GRT,HOLD_MACRO_MARGIN=$(HOLD_MACRO_MARGIN_GRT))
+	$(call mode_hold,$<,5_1_hold,global_routing,GRT)
 	cp $@ $(FLOW_RESULTS)/5_1_grt.odb
 	touch $@
 
