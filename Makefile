@@ -150,7 +150,7 @@ HOLD_MACRO_MARGIN_GRT_capture ?= 14
 # One session for each mode: $(call mode_hold,input,output stem,parasitics,stage)
 mode_hold = input=$(1); \
 	for set in $(foreach mode,$(HOLD_MODES),$(mode):$(HOLD_MARGIN_$(4)_$(mode)):$(HOLD_MACRO_MARGIN_$(4)_$(mode))); do \
-	  mode=$${set%%:*}; margins=$${set#*:}; macro=$${margins#*:}; \
+	  mode=$${set%%:*}; margins=$${set\#*:}; macro=$${margins\#*:}; \
 	  env $${macro:+HOLD_MACRO_MARGIN=$$macro} HOLD_GATE_VIEWS=$(GATE_VIEWS) HOLD_MODE=$$mode HOLD_INPUT=$$input \
 	    HOLD_PARASITICS=$(3) HOLD_MARGIN=$${margins%%:*} HOLD_OUTPUT=$(FLOW_RESULTS)/$(2)_$$mode.odb \
 	    $(ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/mode_hold.tcl RUN_LOG_NAME_STEM=$(2)_$$mode || exit 1; \
