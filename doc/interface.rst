@@ -10,43 +10,43 @@ the registers, and the outcome wherever two requests meet.
 Ports
 -----
 
-==========================  ===  ==========  =================================================
-Port                        Dir  Clock       Function
-==========================  ===  ==========  =================================================
-``clk_fl``                  in               fabric clock, 1.0 GHz
-``clk_lk``                  in               link (PHY) clock, 1.0 GHz
-``clk_reg``                 in               register clock, 100 MHz
-``scan_clk``                in               test clock, 100 MHz
-``rst_fl_n``                in   async       fabric reset, low active
-``rst_lk_n``                in   async       link reset, low active
-``rst_reg_n``               in   async       register reset, low active
-``fl_rx_valid``             in   ``clk_fl``  downstream beat offered
-``fl_rx_ready``             out  ``clk_fl``  downstream beat taken
-``fl_rx_data[255:0]``       in   ``clk_fl``  downstream beat
-``fl_rx_first``             in   ``clk_fl``  the beat is beat 0 of a flit
-``fl_tx_valid``             out  ``clk_fl``  upstream beat offered
-``fl_tx_ready``             in   ``clk_fl``  upstream beat taken
-``fl_tx_data[255:0]``       out  ``clk_fl``  upstream beat
-``fl_tx_first``             out  ``clk_fl``  the beat is beat 0 of a flit
-``fl_restart``              out  ``clk_fl``  the block is restarting its fabric stream
-``phy_tx_data[255:0]``      out  ``clk_lk``  link transmit beat, lane ``n`` on bits ``32n+31:32n``
-``phy_tx_valid``            out  ``clk_lk``  transmit beat offered
-``phy_tx_ready``            in   ``clk_lk``  transmit beat taken
-``phy_rx_data[255:0]``      in   ``clk_lk``  link receive beat
-``phy_rx_valid``            in   ``clk_lk``  receive beat present
-``phy_link_up``             in   ``clk_lk``  the link is trained
-``phy_retrain``             out  ``clk_lk``  take the link down and train again
-``reg_req``                 in   ``clk_reg`` register request
-``reg_ack``                 out  ``clk_reg`` register acknowledge
-``reg_we``                  in   ``clk_reg`` write when high, read when low
-``reg_addr[11:0]``          in   ``clk_reg`` byte address, bits 1:0 zero
-``reg_wdata[31:0]``         in   ``clk_reg`` write data
-``reg_rdata[31:0]``         out  ``clk_reg`` read data, valid while ``reg_ack`` is high
-``scan_en``                 in   ``scan_clk`` shift enable
-``scan_mode``               in   static    test mode
-``scan_in[15:0]``           in   ``scan_clk`` scan chain inputs
-``scan_out[15:0]``          out  ``scan_clk`` scan chain outputs, low unless ``scan_mode`` and ``scan_en`` are high
-==========================  ===  ==========  =================================================
+==========================  ===  ============  =================================================
+Port                        Dir  Clock         Function
+==========================  ===  ============  =================================================
+``clk_fl``                  in                 fabric clock, 1.0 GHz
+``clk_lk``                  in                 link (PHY) clock, 1.0 GHz
+``clk_reg``                 in                 register clock, 100 MHz
+``scan_clk``                in                 test clock, 100 MHz
+``rst_fl_n``                in   async         fabric reset, low active
+``rst_lk_n``                in   async         link reset, low active
+``rst_reg_n``               in   async         register reset, low active
+``fl_rx_valid``             in   ``clk_fl``    downstream beat offered
+``fl_rx_ready``             out  ``clk_fl``    downstream beat taken
+``fl_rx_data[255:0]``       in   ``clk_fl``    downstream beat
+``fl_rx_first``             in   ``clk_fl``    the beat is beat 0 of a flit
+``fl_tx_valid``             out  ``clk_fl``    upstream beat offered
+``fl_tx_ready``             in   ``clk_fl``    upstream beat taken
+``fl_tx_data[255:0]``       out  ``clk_fl``    upstream beat
+``fl_tx_first``             out  ``clk_fl``    the beat is beat 0 of a flit
+``fl_restart``              out  ``clk_fl``    the block is restarting its fabric stream
+``phy_tx_data[255:0]``      out  ``clk_lk``    link transmit beat, lane ``n`` on bits ``32n+31:32n``
+``phy_tx_valid``            out  ``clk_lk``    transmit beat offered
+``phy_tx_ready``            in   ``clk_lk``    transmit beat taken
+``phy_rx_data[255:0]``      in   ``clk_lk``    link receive beat
+``phy_rx_valid``            in   ``clk_lk``    receive beat present
+``phy_link_up``             in   ``clk_lk``    the link is trained
+``phy_retrain``             out  ``clk_lk``    take the link down and train again
+``reg_req``                 in   ``clk_reg``   register request
+``reg_ack``                 out  ``clk_reg``   register acknowledge
+``reg_we``                  in   ``clk_reg``   write when high, read when low
+``reg_addr[11:0]``          in   ``clk_reg``   byte address, bits 1:0 zero
+``reg_wdata[31:0]``         in   ``clk_reg``   write data
+``reg_rdata[31:0]``         out  ``clk_reg``   read data, valid while ``reg_ack`` is high
+``scan_en``                 in   ``scan_clk``  shift enable
+``scan_mode``               in   static        test mode
+``scan_in[15:0]``           in   ``scan_clk``  scan chain inputs
+``scan_out[15:0]``          out  ``scan_clk``  scan chain outputs, low unless ``scan_mode`` and ``scan_en`` are high
+==========================  ===  ============  =================================================
 
 Fabric side
 -----------
@@ -170,26 +170,26 @@ Registers
 All counters are 32 bits wide, wrap, and are cleared by their domain's
 reset. Writing a counter sets it.
 
-=======  =====================  ======  ==========  ==================================================
-Address  Name                   Access  Domain      Content
-=======  =====================  ======  ==========  ==================================================
-0x000    ``ID``                 RO      ``clk_reg`` ``32'h464C_4301``
-0x004    ``SCRATCH``            RW      ``clk_reg`` any value, 0 after reset
-0x008    ``STATUS``             RO      ``clk_reg`` bit 0 fabric domain out of reset, bit 1 link
-                                                    domain out of reset, bit 2 ``phy_link_up``
-0x100    ``DS_FLITS``           RW      ``clk_fl``  downstream payload flits taken (both halves
-                                                    passed with sequence ``E``)
-0x104    ``DS_HALF_ERRORS``     RW      ``clk_fl``  downstream halves that failed their check
-0x108    ``DS_REPLAY_REQUESTS`` RW      ``clk_fl``  entries into downstream replay wait
-0x10C    ``US_FLITS``           RW      ``clk_fl``  new upstream payload flits sent
-0x110    ``US_REPLAYS``         RW      ``clk_fl``  upstream replays started
-0x200    ``LK_TX_DATA_FLITS``   RW      ``clk_lk``  new data flits sent to the device
-0x204    ``LK_RETRIES_SERVED``  RW      ``clk_lk``  retry requests from the device that started a replay
-0x208    ``LK_RX_DATA_FLITS``   RW      ``clk_lk``  data flits taken from the device
-0x20C    ``LK_RX_CRC_ERRORS``   RW      ``clk_lk``  flits from the device that failed their CRC
-0x210    ``LK_RETRY_REQUESTS``  RW      ``clk_lk``  entries into link retry wait
-0x214    ``LK_STATUS``          RO      ``clk_lk``  bit 0 ``phy_link_up``, bit 1 retry wait
-=======  =====================  ======  ==========  ==================================================
+=======  ======================  ======  ===========  ==================================================
+Address  Name                    Access  Domain       Content
+=======  ======================  ======  ===========  ==================================================
+0x000    ``ID``                  RO      ``clk_reg``  ``32'h464C_4301``
+0x004    ``SCRATCH``             RW      ``clk_reg``  any value, 0 after reset
+0x008    ``STATUS``              RO      ``clk_reg``  bit 0 fabric domain out of reset, bit 1 link
+                                                      domain out of reset, bit 2 ``phy_link_up``
+0x100    ``DS_FLITS``            RW      ``clk_fl``   downstream payload flits taken (both halves
+                                                      passed with sequence ``E``)
+0x104    ``DS_HALF_ERRORS``      RW      ``clk_fl``   downstream halves that failed their check
+0x108    ``DS_REPLAY_REQUESTS``  RW      ``clk_fl``   entries into downstream replay wait
+0x10C    ``US_FLITS``            RW      ``clk_fl``   new upstream payload flits sent
+0x110    ``US_REPLAYS``          RW      ``clk_fl``   upstream replays started
+0x200    ``LK_TX_DATA_FLITS``    RW      ``clk_lk``   new data flits sent to the device
+0x204    ``LK_RETRIES_SERVED``   RW      ``clk_lk``   retry requests from the device that started a replay
+0x208    ``LK_RX_DATA_FLITS``    RW      ``clk_lk``   data flits taken from the device
+0x20C    ``LK_RX_CRC_ERRORS``    RW      ``clk_lk``   flits from the device that failed their CRC
+0x210    ``LK_RETRY_REQUESTS``   RW      ``clk_lk``   entries into link retry wait
+0x214    ``LK_STATUS``           RO      ``clk_lk``   bit 0 ``phy_link_up``, bit 1 retry wait
+=======  ======================  ======  ===========  ==================================================
 
 Where requests meet
 -------------------

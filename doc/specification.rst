@@ -68,12 +68,12 @@ polynomial ``P`` and ``c = 0`` at the start, each message bit ``b`` does::
 
 The CRC is the final ``c``, stored least significant byte first.
 
-======  ==  ==================  ==============================
-CRC     W   P                   Polynomial
-======  ==  ==================  ==============================
+======  ==  ======================  ==============================
+CRC     W   P                       Polynomial
+======  ==  ======================  ==============================
 CRC-48  48  ``48'h0040_0000_0007``  x^48 + x^38 + x^2 + x + 1
 CRC-16  16  ``16'h1021``            x^16 + x^12 + x^5 + 1
-======  ==  ==================  ==============================
+======  ==  ======================  ==============================
 
 Both start at zero and have no final inversion, so each is linear in the
 message bits. The block uses that to change the acknowledge fields of a
@@ -431,15 +431,15 @@ group are ``u_ram_0`` upwards inside ``u_ds_retry``, ``u_us_msg_queue``,
 Clocks, resets and modes
 ------------------------
 
-===========  ================  =======  ===================================
-Clock        Source            Period   Domain
-===========  ================  =======  ===================================
-``clk_fl``   switch core       1.0 ns   fabric side, through ``u_occ_fl``
-``clk_lk``   PHY               1.0 ns   link side, through ``u_occ_lk``
-``clk_reg``  chip              10 ns    register port
-``scan_clk`` test controller   10 ns    every flop in shift, and the
-                                        register domain in capture
-===========  ================  =======  ===================================
+============  ================  =======  ===================================
+Clock         Source            Period   Domain
+============  ================  =======  ===================================
+``clk_fl``    switch core       1.0 ns   fabric side, through ``u_occ_fl``
+``clk_lk``    PHY               1.0 ns   link side, through ``u_occ_lk``
+``clk_reg``   chip              10 ns    register port
+``scan_clk``  test controller   10 ns    every flop in shift, and the
+                                         register domain in capture
+============  ================  =======  ===================================
 
 All four clocks are asynchronous to each other. Each domain has an
 active-low reset taken through a two-flop synchronizer and used as a
@@ -630,17 +630,17 @@ high. Every unit takes its domain's clock and a synchronous reset ``rst``.
 
 Downstream fabric side to the 68-byte retry buffer (``clk_fl``):
 
-=======================  ===  ==================================================
-Signal                   Dir  Meaning
-=======================  ===  ==================================================
-``ds_flit_valid``        ->   a sealed data flit is written this cycle
-``ds_flit_data[543:0]``  ->   flit bytes 0 to 67, ack and credit fields zero,
-                              CRC-16 computed with them zero
-``ds_retry_free[7:0]``   <-   free entries as seen in ``clk_fl``, not counting
-                              this cycle's write
-``ds_retry_unsent[7:0]`` <-   entries written and not yet sent for the first
-                              time, as seen in ``clk_fl``
-=======================  ===  ==================================================
+========================  ===  ==================================================
+Signal                    Dir  Meaning
+========================  ===  ==================================================
+``ds_flit_valid``         ->   a sealed data flit is written this cycle
+``ds_flit_data[543:0]``   ->   flit bytes 0 to 67, ack and credit fields zero,
+                               CRC-16 computed with them zero
+``ds_retry_free[7:0]``    <-   free entries as seen in ``clk_fl``, not counting
+                               this cycle's write
+``ds_retry_unsent[7:0]``  <-   entries written and not yet sent for the first
+                               time, as seen in ``clk_fl``
+========================  ===  ==================================================
 
 Upstream queue to the upstream fabric side (``clk_fl``):
 
