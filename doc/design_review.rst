@@ -317,6 +317,70 @@ Plan findings
        the clock tree stage against R08's 7,398; R13's routed design holds
        9,433 ``hold*`` cells, 1,586 on scan links, against R08's 12,401 and
        3,305)
+   * - U1
+     - ``make signoff`` did not end, because the ECO's route stopped on
+       DRT-1231 on pins of nets it had not been given, and four runs
+       retried rounds without finding the cause.
+     - high
+     - The case held, and the cause lay elsewhere than suspected. Neither
+       the ECO's clearing of preferred access points nor its pin access
+       with the routed wires in place loses the pin: both give back the
+       same access points. The flow's own route leaves wires that land on
+       a pin's shape exactly on a gcell line, away from every access
+       point of that pin (``head_flit[475]`` ``SE``: an M2 wire ends at
+       x = 107.730 um on the bar's first 5 nm, the nearest access point is
+       at 107.739 um). A worker whose box ends on that line takes the pin
+       and finds no access point inside. The ECO now routes the nets of
+       such contacts afresh with the repaired ones
+       (``flow/eco_contacts.tcl``).
+     - ``runs/r13e_eco_route.rst``: the scan lists every pin that stopped
+       R10's, R12's and R13's ECO routes on their inputs, and R13's repair
+       (372 nets) routed in one round with no violation in 2 h 0 min at a
+       peak of 31.4 GB (run R13E)
+   * - U2
+     - The flow's shift hold margin at global route (10 ps) was smaller
+       than its measured loss to the routed design (8.1 ps in R13) plus
+       the ECO's trigger.
+     - high
+     - The case held. Among endpoints within 20 ps of their limit on the
+       global route, shift lost up to 10.0 ps on scan links, 8.8 ps on
+       fabric input ports and 15.6 ps on SRAM pins (R12 and R13), mostly
+       in cell delays over short nets that the global route estimate
+       takes as longer and more coupled than they extract. The global
+       route stage now keeps shift 14 ps above its limit and its SRAM
+       pins 20 ps; func and capture keep 10 and 14 ps.
+     - ``runs/r13g_margins.rst``: run R13G from R13's clock trees read
+       +8.0 ps in ``shift`` routed (R13 +1.9, R12 +4.0), above the trigger
+       in every mode, so its ECO copied the routed design, for 1,450 more
+       hold buffers; R14 is still to show it from an empty build
+   * - U3
+     - Setup fell 9.5 ps from R12 to R13 with no timing setting changed,
+       and the path was not read.
+     - medium
+     - The case held. The worst 100 endpoints are the same in both runs,
+       and R13's two worst pass an XNOR2x2 that R12's global route repair
+       had made SLVT and R13's left RVT (35 and 42 ps). The taps' status
+       moved 2,618 cells in R12's global route stage, so the repair,
+       aiming 30 ps above the limit, saw other paths, while routing took
+       up to 31 ps on these long M4 nets. The global route stage now
+       repairs setup to 40 ps.
+     - ``runs/r13g_margins.rst``: R13G's routed setup +20.5 ps in func and
+       capture (flow's timing; R13 +7.7, R12 +17.2)
+   * - U4
+     - The ECO's later mode sessions timed new buffers without parasitics.
+     - medium
+     - The case held, and it was wider: the session that made the buffers
+       timed them without parasitics too, since nothing estimates a net
+       after a SPEF is read. Every net is now estimated before the SPEF is
+       read, which then replaces the estimate where it holds the net, so a
+       repair's own nets keep an estimate, and a later mode estimates the
+       nets of the cells that earlier modes changed. After the ECO route
+       every mode is timed again on the ECO's own extraction, which must
+       hold no STA-1651.
+     - R13's repair replayed (``shift`` 149 cells, then ``func`` and
+       ``capture`` with 298 nets estimated, worst slacks as before); run
+       R13E's ECO timed in every mode on its own extraction with no
+       STA-1651 (hold +8.5 ps at worst, setup +7.3 ps)
    * - S1
      - Cancel and rollback missed slots already in the downstream message
        queue when the link was loaded.

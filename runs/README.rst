@@ -160,3 +160,30 @@ of the fast and slow corners. Each run has its record beside this file.
      - 0 (69 windows)
      - 66,025 cells, 9,433 hold; cell area 10,017 (sign-off)
      - r13_release.rst
+   * - R13E
+     - 3921f23 (ECO route), fdcce92 (timing of every mode after it)
+     - ECO route of R13's 117-buffer shift repair on R13's routed
+       database: 372 nets, no violation, no DRT-1231, 2 h 0 min on 14
+       threads at 31.4 GB; every mode timed on its own extraction, no
+       STA-1651
+     - +7.3 (func and capture SS, the flow's timing; no sign-off run)
+     - 0
+     - +8.5 (func and capture FF); +8.7 shift FF (the flow's timing)
+     - 0
+     - 0 (the router's)
+     - 66,174 cells, 9,582 hold
+     - r13e_eco_route.rst
+   * - R13G
+     - e68d198 and fdcce92 (from R13's ``4_cts.odb``, every stage on 14
+       threads)
+     - global route with shift held 14 ps (SRAM pins 20) and setup 40 ps
+       above the limits, routed with no violation (detailed route 2 h 15
+       min, 30.7 GB); every mode above the ECO's trigger, so the ECO
+       copied the routed design; no sign-off run
+     - +20.5 (func and capture, the flow's timing)
+     - 0
+     - +7.9 (func and capture); +8.0 shift (the flow's timing)
+     - 0
+     - 0 (the router's)
+     - 67,475 cells, 10,883 hold; 60.24% utilization at global route
+     - r13g_margins.rst
