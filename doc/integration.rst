@@ -6,12 +6,17 @@ the switch's 256-byte flits into a CXL 2 device's 68-byte flits and back.
 The switch places sixteen copies, one for each downstream port. This page
 gives what the chip needs to place, connect, time, power and test a copy.
 
-The figures of this page come from run R13, release 1.1: the routed
-design of ``make signoff`` from an empty build at commit 0eaec5d, signed
-off by ``signoff run`` and ``signoff run --release`` and the own checks
-(``runs/r13_release.rst``). Each figure
+The figures of this page come from run R14, release 1.2
+(``runs/r14_release.rst``). ``make signoff`` from an empty build, started
+at commit 3b16451 on 14 threads, built every stage to a routed GDS in
+3 h 27 min. Its ECO stage read hold above the 2 ps trigger in every mode
+(+8.0 ps in ``shift``, +7.9 ps in ``func`` and ``capture``) and copied the
+routed design as ``6_eco``, which the same run signed off with the
+sign-off command and the own checks. ``signoff run --release`` then passed
+on that database. Release 1.1 (R13) was instead signed off on its routed
+design, ``6_final``, in place of an ECO that did not finish. Each figure
 stands once, in a table with its run, so that a new run changes one row.
-Runs R05 to R13 share the outline, the pins and the scan chains' lengths.
+Runs R05 to R14 share the outline, the pins and the scan chains' lengths.
 
 Outline and pins
 ----------------
@@ -39,9 +44,10 @@ The outline below is that of every run since R05.
      - 218.43 x 136.35 um
      - 29,783 um2
 
-The routed block of R13 holds 66,025 cells without fill and taps,
-9,433 of them hold buffers, and 22 SRAM macros. Its 11,917 registers are
-the 11,905 scan flops and the six flops of each clock controller.
+The routed block of R14 holds 67,475 cells without fill and taps,
+10,883 of them hold buffers, and 22 SRAM macros (R13: 66,025 cells and
+9,433 hold buffers). The 11,917 registers are the 11,905 scan flops and
+the six flops of each clock controller.
 
 Signal pins stand on three edges and none on the east edge. Each is a
 24 x 240 nm shape at the die edge, on M5 on the north and south edges and
@@ -69,8 +75,8 @@ track grid. The pitch therefore alternates between two track counts.
      - 118
      - 1.152 or 1.2 um
 
-Positions are pin centres as written in the abstract of run R13. Every
-pin stands where it stood in R05. On the north and south edges they are x coordinates, on the
+Positions are pin centres as written in the abstract of run R14, which
+is equal to that of R13. Every pin stands where it stood in R05. On the north and south edges they are x coordinates, on the
 west edge y coordinates. A bus is listed in pin order, so ``fl_rx_data[255:0]`` places
 bit 255 furthest west. Note that each data bus on the north and south edges
 runs away from the clock pin in the middle, bit 0 nearest to it.
@@ -341,9 +347,11 @@ resets and modes".
 Clock trees
 ~~~~~~~~~~~
 
-The project's own clock check (``make clock-check``) times R13's routed
+The project's own clock check (``make clock-check``) times R14's routed
 trees from each clock port to the registers, with the routed parasitics.
-The fast clocks give the same figures in ``func`` and ``capture``.
+The fast clocks give the same figures in ``func`` and ``capture``. R14's
+clock trees are R13's, and the different routing around them moves every
+figure by 0.8 ps at most from R13's.
 "From the controller" is the latest register's arrival less that of the
 controller's output.
 
@@ -357,34 +365,34 @@ controller's output.
      - Skew (ps)
    * - ``clk_fl``
      - SS
-     - 335.4 to 384.4
-     - 302.8
-     - 49.0
+     - 335.3 to 384.0
+     - 302.4
+     - 48.7
    * - ``clk_fl``
      - FF
-     - 207.5 to 249.7
-     - 205.2
-     - 42.2
+     - 207.7 to 249.5
+     - 205.0
+     - 41.8
    * - ``clk_lk``
      - SS
-     - 253.3 to 295.7
-     - 224.5
-     - 42.4
+     - 253.1 to 296.0
+     - 224.8
+     - 42.9
    * - ``clk_lk``
      - FF
-     - 163.3 to 195.1
-     - 154.2
-     - 31.7
+     - 163.2 to 194.3
+     - 153.4
+     - 31.1
    * - ``clk_reg``
      - SS
-     - 327.1 to 334.1
+     - 327.0 to 334.8
      -
-     - 7.0
+     - 7.7
    * - ``clk_reg``
      - FF
-     - 202.9 to 212.3
+     - 202.9 to 212.2
      -
-     - 9.5
+     - 9.3
    * - Target
      -
      - 420 at the latest register
@@ -393,10 +401,11 @@ controller's output.
 
 The narrowest phase at the flops of a fast clock is 473.7 ps low
 (``clk_fl``, ``capture``, SS), against 450 ps. Sign-off's ``clocks`` check
-of R13 held the clock slew at the flops to 37.9 ps, against 60 ps,
-and the port registers, which the budgets below time, within
-11.0 ps (``clk_fl``) and 20.5 ps (``clk_lk``) of their mean arrival at
-SS, and 14.2 and 17.2 ps at FF, against 50 ps.
+of R14 held the clock slew at the flops to 38.8 ps (R13: 37.9 ps),
+against 60 ps, and the port registers, which the budgets below time,
+within 11.0 ps (``clk_fl``) and 20.8 ps (``clk_lk``) of their mean arrival
+at SS, and 13.5 and 16.7 ps at FF, against 50 ps. R13 read 20.5 ps for
+``clk_lk`` at SS and 14.2 and 17.2 ps at FF.
 
 Test controller
 ~~~~~~~~~~~~~~~
@@ -417,21 +426,22 @@ does.
      - Run
    * - Scan shift through every chain, final netlist (``make scan-sim``)
      - 16 chains, 11,905 flops, no lost or flipped bit
-     - R13
+     - R14
    * - Controller pulses, synthesized netlist (``make occ-sim``)
      - exactly two pulses per capture, no phase under 450 ps across a mode
        change, 36 runs over both controllers
-     - R13
+     - R14
    * - At-speed capture per domain, final netlist (``make capture-sim``)
      - 2 of 2 pulses in capture and prediction, 11,169 bits compared in
        ``clk_fl`` and 11,905 in ``clk_lk``, no mismatch
-     - R13 netlist
+     - R14 netlist
    * - Fall of ``scan_en`` at every scan flop and clock gate
        (``make scan-en-check``)
-     - 459.3 ps at worst (``u_occ_fl``, SS), against 1,750 ps
-     - R13
+     - 460.2 ps at worst (``u_occ_fl``, SS), against 1,750 ps (R13:
+       459.3 ps)
+     - R14
 
-The chains of R13 hold 768 or 769 flops in the link domain (chains 0 to
+The chains of R14 hold 768 or 769 flops in the link domain (chains 0 to
 4), 160 in the register domain (chain 5) and 790 or 791 in the fabric
 domain (chains 6 to 15), so a load takes 791 ``scan_clk`` cycles. The
 chain map and the tester's sequence are given in *Barasat-FLC scan test*,
@@ -558,7 +568,7 @@ reference.
 
 The budgets of ``func`` and ``capture`` are those of the budget file of
 the committed views, which repeats the mode constraints as signed off in
-R13. ``shift`` has no model, so its budgets stand only in the shift
+R14. ``shift`` has no model, so its budgets stand only in the shift
 constraints.
 
 .. list-table::
@@ -629,8 +639,9 @@ The top finds the reference of each clock in the budget file of the views
 (*Hand-off views of barasat_flc*, section "Budget"), which gives the mean
 arrival from the block's clock pin at each corner. Adding it to a budget
 gives the window at the block's clock pin. The arrivals are those of the
-model runs on the R13 database, with the constraints' derates, and
-include the port buffers of ``clk_fl`` and ``clk_lk``.
+model runs on R14's routed database, with the constraints' derates, and
+include the port buffers of ``clk_fl`` and ``clk_lk``. Every arrival is
+0.0 to 0.8 ps earlier than R13's.
 
 .. list-table::
    :header-rows: 1
@@ -642,14 +653,14 @@ include the port buffers of ``clk_fl`` and ``clk_lk``.
      - FF (ps)
    * - ``func``
      - ``clk_fl``
-     - 320.7
-     - 244.3
-     - 204.4
+     - 320.5
+     - 244.1
+     - 204.3
    * - ``func``
      - ``clk_lk``
-     - 245.5
-     - 187.4
-     - 157.1
+     - 245.2
+     - 187.2
+     - 156.8
    * - ``func``
      - ``clk_reg``
      - 294.8
@@ -657,24 +668,24 @@ include the port buffers of ``clk_fl`` and ``clk_lk``.
      - 188.3
    * - ``capture``
      - ``clk_fl``
-     - 320.5
-     - 244.1
-     - 204.2
+     - 320.3
+     - 243.9
+     - 204.1
    * - ``capture``
      - ``clk_lk``
-     - 245.3
-     - 187.2
-     - 156.9
+     - 245.0
+     - 187.0
+     - 156.6
    * - ``capture``
      - ``scan_clk``
-     - 466.8
-     - 354.5
-     - 296.5
+     - 466.2
+     - 353.9
+     - 295.7
 
 The functional clock passes the same two cells in ``func`` and
 ``capture``, so the fast clocks arrive within 0.2 ps of each other in
 the two modes. In ``capture`` the register domain runs on ``scan_clk``,
-which arrives 172.0 ps later at SS than ``clk_reg`` does in ``func``.
+which arrives 171.4 ps later at SS than ``clk_reg`` does in ``func``.
 The switch times its capture paths across the block's ports with the
 capture models. ``shift`` has no model, and the budget file gives no
 ``scan_clk`` arrival for it, so the reference of the shift budgets is not
@@ -819,10 +830,10 @@ The bump grid starts a quarter pitch (10 um) from the core's lower-left
 corner. The die is not a whole number of bump pitches wide or tall, so
 copies placed side by side at the die's size do not share one bump grid.
 
-Sign-off of R13 judged static IR drop on the routed design, with the
+Sign-off of R14 judged static IR drop on the routed design, with the
 activity of the bench's workload run in ``func`` at TT and the SRAM power
 of the specification. ``make power-modes`` gave the power and static drop
-of ``shift`` and ``capture`` on R13's database, as
+of ``shift`` and ``capture`` on R14's database, as
 *Barasat-FLC power and IR drop* describes. The drop is counted from the
 feed points, so the package and bumps are not included. Dynamic drop is not
 measured.
@@ -836,28 +847,29 @@ measured.
      - Run
    * - Static drop in ``func``, ``VDD``
      - 2.5% (17.5 mV)
-     - 2.05% (14.3 mV)
-     - R13, sign-off ``ir``
+     - 2.06% (14.4 mV). R13: 2.05% (14.3 mV)
+     - R14, sign-off ``ir``
    * - Static drop in ``func``, ``VSS``
      - 2.5% (17.5 mV)
-     - 1.79% (12.5 mV)
-     - R13, sign-off ``ir``
+     - 1.80% (12.6 mV). R13: 1.79% (12.5 mV)
+     - R14, sign-off ``ir``
    * - Power in ``func``, TT, workload
      -
-     - 85.78 mW, of which 42.15 mW in the SRAMs
-     - R13, sign-off ``power``
+     - 85.98 mW, of which 42.15 mW in the SRAMs (R13: 85.78 mW)
+     - R14, sign-off ``power``
    * - Power in ``shift``, TT
      -
-     - 20.83 mW while shifting at 100 MHz
-     - R13, ``make power-modes``
+     - 20.88 mW while shifting at 100 MHz (R13: 20.83 mW)
+     - R14, ``make power-modes``
    * - Static drop in ``shift``, ``VDD`` and ``VSS``
      - none in sign-off
-     - 1.01% (7.10 mV) and 1.28% (8.95 mV)
-     - R13, ``make power-modes``
+     - 1.01% (7.10 mV) and 1.28% (8.94 mV)
+     - R14, ``make power-modes``
    * - Power in ``capture``, TT
      -
-     - 192.84 mW during each 1 ns pulse, 20.85 mW over a pattern
-     - R13, ``make power-modes``
+     - 193.38 mW during each 1 ns pulse, 20.90 mW over a pattern (R13:
+       192.84 and 20.85 mW)
+     - R14, ``make power-modes``
 
 The ``shift`` and ``capture`` figures take every flop to toggle with
 probability one half at each edge, so the capture pulse is an upper
@@ -871,10 +883,13 @@ The top sees each copy through an abstract and Liberty timing models, and
 gets the layout, netlists and parasitics for its own checks. The list of
 views and the model's known differences from the flat block are given in
 *Hand-off views of barasat_flc*, sections "Timing models" and "Abstract".
-The views committed now come from run R13. ``make views STAGE=final``
-wrote them from R13's routed database (``6_final.odb``) and ``make
-views-update STAGE=final`` committed them at 7ceb74e, before R13's
-sign-off, which rebuilt and compared them.
+The views committed now are those of run R13G, written by ``make views``
+from its routed database (``6_eco.odb``) and committed at bb8bdd4, during
+R14's detailed route. R14's routed database equals R13G's to the byte, and
+R14's own ``make views`` on its ``6_eco.odb`` built files identical to the
+committed ones, which its sign-off then rebuilt and compared. Release 1.1
+carried R13's views (``6_final.odb``, committed at 7ceb74e), from which
+the models differ by up to 0.6%, while the abstract is unchanged.
 
 ``make views`` writes every view from the final database of one routed run
 under ``build/handoff``, and ``make views-update`` copies the timing models,
@@ -906,39 +921,43 @@ Two checks hold the views to the block:
    * - ``make model-check``
      - the interface ports of the ``func`` models at SS and FF, timed flat
        and through the model, within 5 ps
-     - pass on R13 at SS and FF, clock-to-output within 0.1 ps, setup and
-       hold within 4.5 ps. R08's models with the tool's own
+     - pass on R14 at SS and FF, clock-to-output within 0.2 ps (R13:
+       0.1 ps), setup and hold within 4.5 ps. R08's models with the tool's own
        clock-to-output tables had missed by 8.4 ps at ``fl_tx_data[78]``
        at FF.
    * - sign-off ``rebuilt``
      - the committed models and abstract with the ones that ``make views``
        built, through the ``[[rebuilt]]`` entries of the sign-off
        configuration
-     - pass in R13's sign-off and release run, 7 of 7 items, on the views
-       committed at 7ceb74e
+     - pass in R14's sign-off and release run, 7 of 7 items, on the views
+       committed at bb8bdd4
 
 The ``capture`` models are not compared with the flat block.
 
 Open items
 ----------
 
-As of R13, these are open:
+As of R14, these are open. ``make signoff`` in one run, open after R13,
+was closed by R14.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - Figure (R13)
+     - Figure (R14)
      - Reason and state
-   * - ``make signoff`` in one run
-     - 3 h 25 min to the routed GDS; the ECO's route stopped on DRT-1231
-     - the ECO repaired ``shift`` at +1.9 ps of hold, under its 2 ps
-       trigger, with 117 buffers, and its route stopped on a pin it had not
-       touched. R13's routed design, ``6_final``, was signed off in its
-       place.
+   * - ECO that has to route
+     - no repair in R14 (hold +7.9 ps, above the 2 ps trigger)
+     - An ECO route covers the whole die and takes about as long as the
+       detailed route (R13E: 2 h 0 min for R13's 117 buffers, with no
+       violation). The sign-off command has not run on a database whose
+       ECO routed.
    * - Hold buffers
-     - 9,433 ``hold*`` cells, 1,586 on scan links
-     - R08 had 12,401 and 3,305, and R11's ECO 792 more.
+     - 10,883 ``hold*`` cells, 2,074 on scan links
+     - R13 had 9,433 and 1,586, R08 12,401 and 3,305, and R11's ECO
+       added 792. The 1,450 buffers added since R13 pay for the larger
+       ``shift`` margin of the global route stage, which keeps the routed
+       design above the ECO's trigger.
    * - Reset check in four-state simulation
      - run on the synthesized netlist
      - Icarus cannot compile the RTL (packed array parameters and variable

@@ -1,15 +1,17 @@
 Barasat-FLC power and IR drop
 =============================
 
-Barasat-FLC draws about 85 mW in ``func`` at TT (0.7 V, 25 C), of which
+Barasat-FLC draws about 86 mW in ``func`` at TT (0.7 V, 25 C), of which
 42 mW are the 22 SRAMs: the sign-off limits load each 1R1W macro with
 2.0 mW and each single-port macro with 1.5 mW at full rate, because their
 Liberty views carry no power. The logic, clock trees included, takes the
-other 43 mW. Supply comes from bumps on a 40 um grid for each rail, which
+other 44 mW. Supply comes from bumps on a 40 um grid for each rail, which
 feed the M9 straps under their 16 um pads (*Barasat-FLC specification*,
-section "Floorplan"). The figures below are those of run R13, release 1.1,
+section "Floorplan"). The figures below are those of run R14, release 1.2,
 and come from ``make power-modes`` on its database (see "Reproducing the
-figures"), which also writes them to ``views/power_modes.txt``.
+figures"), which also writes them to ``views/power_modes.txt``. R14 has
+1,450 more hold buffers than R13 (67,475 placed cells), and every mode
+draws 0.05 to 0.54 mW more than in R13, all of it in the logic.
 
 Power by mode
 -------------
@@ -27,40 +29,40 @@ Power by mode
    * - func
      - TT
      - workload average
-     - 43.63
+     - 43.83
      - 42.15
-     - 85.78
-     - sign-off's ``power`` check of R13
+     - 85.98
+     - sign-off's ``power`` check of R14
    * - shift
      - TT
      - average while shifting
-     - 16.63
+     - 16.68
      - 4.20
-     - 20.83
-     - ``make power-modes`` on R13
+     - 20.88
+     - ``make power-modes`` on R14
    * - shift
      - SS
      - average while shifting
-     - 14.14
+     - 14.21
      - 4.20
-     - 18.34
-     - ``make power-modes`` on R13
+     - 18.41
+     - ``make power-modes`` on R14
    * - capture
      - TT
      - one 1 ns pulse
-     - 150.84
+     - 151.38
      - 42.00
-     - 192.84
-     - ``make power-modes`` on R13
+     - 193.38
+     - ``make power-modes`` on R14
    * - capture
      - TT
      - average over a load and capture
      -
      -
-     - 20.85
-     - ``make power-modes`` on R13
+     - 20.90
+     - ``make power-modes`` on R14
 
-For the switch's sixteen copies this gives 1.37 W in ``func``,
+For the switch's sixteen copies this gives 1.38 W in ``func``,
 0.33 W in ``shift``, and 3.09 W for the length of a
 pulse if all copies capture together.
 
@@ -91,10 +93,10 @@ Capture window
 --------------
 
 A pattern is loaded in as many ``scan_clk`` cycles as the longest chain
-has flops, which is 791 in R13 (three of the ten ``clk_fl`` chains). One
+has flops, which is 791 in R14 (three of the ten ``clk_fl`` chains). One
 more ``scan_clk`` cycle holds the launch and capture pulses, and the block
 only leaks for the rest of it. Over that window of 792 cycles (7,920 ns)
-the energy is 165.1 nJ, which averages to 20.85 mW. The two
+the energy is 165.6 nJ, which averages to 20.90 mW. The two
 pulses add 0.39 nJ of it, so the tester's average is the shift
 figure, while the supply sees 193 mW for the 2 ns of the pulses.
 
@@ -117,43 +119,45 @@ figure beside them.
      - Sign-off
    * - func
      - VDD
-     - 85.78
-     - 14.20
-     - 2.03
-     - 2.05% (14.3 mV)
+     - 85.98
+     - 14.30
+     - 2.04
+     - 2.06% (14.4 mV)
    * - func
      - VSS
-     - 85.78
+     - 85.98
      - 12.00
      - 1.71
-     - 1.79% (12.5 mV)
+     - 1.80% (12.6 mV)
    * - shift
      - VDD
-     - 20.83
+     - 20.88
      - 7.10
      - 1.01
      -
    * - shift
      - VSS
-     - 20.83
-     - 8.95
+     - 20.88
+     - 8.94
      - 1.28
      -
    * - capture, one pulse
      - VDD
-     - 192.85
+     - 193.39
      - 51.10
      - 7.30
      -
    * - capture, one pulse
      - VSS
-     - 192.85
+     - 193.39
      - 57.90
      - 8.27
      -
 
-All rows are run R13, and the sign-off column is sign-off's ``ir`` check
-of R13.
+All rows are run R14, and the sign-off column is sign-off's ``ir`` check
+of R14. Against R13, the ``func`` drop grew by 0.1 mV on VDD here and by
+0.1 mV on both rails in sign-off, and the ``shift`` drop on VSS fell by
+0.01 mV. The capture drops did not change.
 
 The sign-off limit of 2.5% per rail applies to ``func`` and is met there,
 and ``shift`` stays well below it. The capture figure is the static drop
@@ -167,7 +171,7 @@ table, as sign-off's ``ir`` check feeds it: every point becomes a 1.6 um
 square pin on the M9 strap below it, and the net's own full-height M9 pins
 are turned into plain strap wires first, so that they do not feed the
 straps end to end. In ``func`` the instance power is sign-off's own table
-of R13 with the SRAM loads added, so the two analyses differ only in the
+of R14 with the SRAM loads added, so the two analyses differ only in the
 grid's resistance. M8 and M9 take the values of the flow's final stage
 (8.4 and 8.9 mohm per um, which are 0.336 and 0.356 ohm per square), while
 sign-off uses the kit's 0.401 ohm per square on both. That explains why
@@ -193,18 +197,20 @@ given with ``POWER_RESULTS`` (the flow's results folder), ``POWER_SPEF``
 ``POWER_SDC_COMMIT`` takes the constraints of an earlier commit for a run
 built before they last changed.
 
-The figures above were made in R13's clone, whose build holds R13's
+The figures above were made in R14's clone, whose build holds R14's
 database and sign-off output, with::
 
-    make power-modes-update POWER_RUN=R13 STAGE=final POWER_SIGNOFF_DIR=build/signoff/final
+    make power-modes-update POWER_RUN=R14
 
-which takes ``6_final.odb`` and ``6_final.spef``, since R13 was signed off
-on its routed design. That extraction is the
-flow's own, and it serves both corners, as the kit has one set of rules.
-The load length is the target's default of 791 cycles, the longest chain.
-The generated table names its commit ``7ceb74e-dirty``, since the clone's
-``runs/signoff.csv``, picture and chain map had just been rewritten. The
-case failed as it must, and the target passed. ``make
+which takes the defaults (``6_eco.odb``, ``6_eco.spef`` and sign-off's
+output under ``build/signoff/barasat_flc``), since R14 was signed off on
+its ECO stage. That extraction is the flow's own, and it serves both
+corners, as the kit has one set of rules. R13 was signed off on its routed
+design, so its figures needed ``STAGE=final`` and
+``POWER_SIGNOFF_DIR=build/signoff/final``. The load length is the target's
+default of 791 cycles, the longest chain. The generated table names its
+commit ``bb8bdd4-dirty``, since the clone's ``runs/signoff.csv``, layout
+picture and chain map had just been rewritten. The case failed as it must, and the target passed. ``make
 power-modes-update`` copies the table into the committed power table of
 the hand-off views.
 

@@ -2,8 +2,8 @@ Barasat-FLC scan test
 =====================
 
 Every flop of Barasat-FLC outside the two clock controllers is a scan flop
-(``SDFHx1`` to ``SDFHx3``), 11,905 in runs R08 to R13. The flow stitches them into
-16 chains from ``scan_in[i]`` to ``scan_out[i]``, and each chain holds the
+(``SDFHx1`` to ``SDFHx3``), 11,905 in runs R08 to R14. The flow stitches them
+into 16 chains from ``scan_in[i]`` to ``scan_out[i]``, and each chain holds the
 flops of one clock domain only. The fast domains are captured at speed,
 one domain per pattern, by their on-chip clock controllers (``u_occ_fl``,
 ``u_occ_lk``). The register domain runs on ``scan_clk`` in both test modes
@@ -14,9 +14,9 @@ Chains
 
 ``make chain-map`` writes the chain map that sits beside this page. It
 gives each chain's ports, domain, clock and length, and its flops in order
-from ``scan_in`` with the inverters of every hop. The map of R13, made by
-``make chain-map STAGE=final`` from its ``6_final.v``, equals R12's line
-for line. It reads:
+from ``scan_in`` with the inverters of every hop. The map of R14, made by
+``make chain-map`` from its ``6_eco.v``, equals R13's line for line (R13's
+came from its ``6_final.v``). It reads:
 
 ===========  ========  ===========  ======  ===============
 Chains       Domain    Clock        Flops   Flops a chain
@@ -30,7 +30,7 @@ In R05 the register chain was chain 6, and the fabric chains held 759 or
 760 flops.
 
 The SDFH flops have only a QN output, so every flop inverts the bit it
-shifts. No chain of R13 has an inverter between flops, so a bit comes out
+shifts. No chain of R14 has an inverter between flops, so a bit comes out
 of a chain inverted when the chain's length is odd. The longest chain sets
 the shift length at 791 cycles. A shorter chain gets padding bits first,
 and they fall out of its end. The controller flops (two-flop
@@ -152,10 +152,10 @@ Simulation
 ----------
 
 ``make capture-sim`` checks the capture of both fast domains on the final
-netlist (``CAPTURE_NETLIST``, the flow's ``6_final.v`` by default) with
-Icarus and the kit's Verilog models. For each domain, two simulations of
-the same netlist start in test mode from power-up, with ``scan_en`` low
-and both fast clocks running. ``scan_en`` rises after eight fast cycles,
+netlist (``CAPTURE_NETLIST``, the flow's ``6_eco.v`` by default and
+``6_final.v`` with ``STAGE=final``) with Icarus and the kit's Verilog
+models. For each domain, two simulations of the same netlist start in test
+mode from power-up, with ``scan_en`` low and both fast clocks running. ``scan_en`` rises after eight fast cycles,
 and the same seeded random load is shifted in through ``scan_in`` with
 both fast clocks still running. Every other input is held at a seeded
 random value, with the resets inactive.
@@ -213,19 +213,20 @@ the kit models, so it checks the function of the capture and the
 controllers' pulse count. The at-speed timing of launch and capture is
 the sign-off's ``capture`` mode at SS and FF.
 
-Results of R13
+Results of R14
 --------------
 
-``make capture-sim`` on R13's ``6_final.v`` (``make checks STAGE=final``
-on the build of ``make signoff``), seed 1, four simulations at a time
-(518 s in all). The netlist has 16 chains, 11,905 flops and a shift of
-791 cycles. R12's netlist gave the same counts.
+``make capture-sim`` on R14's ``6_eco.v`` (the checks of ``make signoff``
+with the default ``STAGE=eco``), seed 1, all four simulations at once
+(350 s in all). The netlist has 16 chains, 11,905 flops and a shift of 791
+cycles. Every count equals that of R13's ``6_final.v``. Only the times
+changed, from 759 s and 784 s per domain and 518 s in all in R13.
 
 ==========  ======  =====  ======  ========  =======  =======  ==========  =======
 Domain      Chains  Flops  Pulses  Compared  Unknown  Changed  Mismatches  Seconds
 ==========  ======  =====  ======  ========  =======  =======  ==========  =======
-``clk_fl``  10      7,903  2 / 2   11,169    736      2,181    0           759
-``clk_lk``  5       3,842  2 / 2   11,905    0        1,363    0           784
+``clk_fl``  10      7,903  2 / 2   11,169    736      2,181    0           513
+``clk_lk``  5       3,842  2 / 2   11,905    0        1,363    0           517
 ==========  ======  =====  ======  ========  =======  =======  ==========  =======
 
 R08's ``6_final.v`` (commit 2d86bd6, 450 s and 412 s) had compared 11,377
