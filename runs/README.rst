@@ -187,3 +187,18 @@ of the fast and slow corners. Each run has its record beside this file.
      - 0 (the router's)
      - 67,475 cells, 10,883 hold; 60.24% utilization at global route
      - r13g_margins.rst
+   * - R14
+     - 3b16451 (``make signoff`` from an empty build, every stage on 14
+       threads); bb8bdd4 (views, committed during the detailed route)
+     - ``make signoff`` ended in one run of 4 h 18 min: routed GDS in 3 h
+       27 min, no routing violation; the ECO copied the routed design
+       (hold above its trigger in every mode); ``SIGNOFF PASS``, 29
+       checks; every own check passes; ``--release``: PASS, 30 checks;
+       release 1.2
+     - +20.5 (func and capture SS)
+     - 0
+     - +7.9 (func and capture FF); +8.0 shift FF
+     - 0
+     - 0 (69 windows)
+     - 67,475 cells, 10,883 hold; cell area 10,122 (sign-off)
+     - r14_release.rst
