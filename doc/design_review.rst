@@ -336,7 +336,9 @@ Plan findings
      - ``runs/r13e_eco_route.rst``: the scan lists every pin that stopped
        R10's, R12's and R13's ECO routes on their inputs, and R13's repair
        (372 nets) routed in one round with no violation in 2 h 0 min at a
-       peak of 31.4 GB (run R13E)
+       peak of 31.4 GB (run R13E); R14's ``make signoff`` from an empty
+       build ended in one run with ``SIGNOFF PASS``
+       (``runs/r14_release.rst``), its ECO having nothing to repair
    * - U2
      - The flow's shift hold margin at global route (10 ps) was smaller
        than its measured loss to the routed design (8.1 ps in R13) plus
@@ -352,7 +354,10 @@ Plan findings
      - ``runs/r13g_margins.rst``: run R13G from R13's clock trees read
        +8.0 ps in ``shift`` routed (R13 +1.9, R12 +4.0), above the trigger
        in every mode, so its ECO copied the routed design, for 1,450 more
-       hold buffers; R14 is still to show it from an empty build
+       hold buffers; ``runs/r14_release.rst``: R14 from an empty build
+       read the same, +8.0 ps in ``shift`` in the ECO's session and at
+       sign-off (FF), +7.9 ps in ``func`` and ``capture``, 10,883
+       ``hold*`` cells (R13: 9,433)
    * - U3
      - Setup fell 9.5 ps from R12 to R13 with no timing setting changed,
        and the path was not read.
@@ -365,7 +370,8 @@ Plan findings
        up to 31 ps on these long M4 nets. The global route stage now
        repairs setup to 40 ps.
      - ``runs/r13g_margins.rst``: R13G's routed setup +20.5 ps in func and
-       capture (flow's timing; R13 +7.7, R12 +17.2)
+       capture (flow's timing; R13 +7.7, R12 +17.2); R14's sign-off read
+       +20.5 ps (``runs/r14_signoff.txt``)
    * - U4
      - The ECO's later mode sessions timed new buffers without parasitics.
      - medium
@@ -380,7 +386,8 @@ Plan findings
      - R13's repair replayed (``shift`` 149 cells, then ``func`` and
        ``capture`` with 298 nets estimated, worst slacks as before); run
        R13E's ECO timed in every mode on its own extraction with no
-       STA-1651 (hold +8.5 ps at worst, setup +7.3 ps)
+       STA-1651 (hold +8.5 ps at worst, setup +7.3 ps); R14's ECO
+       sessions, which repaired nothing, hold no STA-1651 either
    * - S1
      - Cancel and rollback missed slots already in the downstream message
        queue when the link was loaded.

@@ -1,6 +1,60 @@
 Barasat-FLC release notes
 =========================
 
+Release 1.2
+-----------
+
+Release 1.2 is the design of run R14 (``runs/r14_release.rst``), made by
+``make signoff`` from an empty build in a new clone beside the locked
+limits, started at commit 3b16451. The views of run R13G were committed
+at bb8bdd4 during R14's detailed route, and R14's own views equal them
+file for file. The target ended in one run of 4 h 18 min, with
+
+* ``SIGNOFF PASS barasat_flc: 29 passed; not applicable: frozen,
+  antenna, levels, faults, record`` from its own sign-off step (``-j 8
+  --record``, ``runs/r14_signoff.txt``), and
+* every own check passing (clock-check, occ-sim, scan-sim and
+  capture-sim on ``6_eco.v``, xcheck, vt-share, scan-en-check,
+  model-check).
+
+``signoff run signoff/barasat_flc.toml --release -j 8`` on the same
+database read ``SIGNOFF PASS barasat_flc: 30 passed; not applicable:
+frozen, antenna, levels, faults`` (``runs/r14_release.txt``). It is the
+first release signed off by the specification's rule, one ``make
+signoff`` from an empty build. ``signoff/pending`` holds only the row of
+CI's early run.
+
+What changed from release 1.1:
+
+* The ECO route no longer stops on DRT-1231. Wires of the flow's own
+  route that land on a pin's shape exactly on a gcell line, away from
+  that pin's access points, are routed afresh with the repaired nets
+  (run R13E: R13's 117-buffer repair, 372 nets, routed with no violation
+  in 2 h 0 min).
+* The global route stage holds ``shift`` 14 ps above its hold limit
+  (SRAM pins 20 ps) and setup 40 ps, from the losses that R12 and R13
+  measured to the routed design. R14's ECO sessions read +8.0 ps of hold
+  in ``shift`` and +7.9 ps in ``func`` and ``capture``, above the 2 ps
+  trigger, so the ECO kept the routed design. Setup is +20.5 ps at
+  sign-off (release 1.1: +7.7 ps).
+* Hold is +7.9 ps at worst (``func`` and ``capture`` at FF) and +8.0 ps
+  in ``shift`` (release 1.1: +3.4 and +1.5 ps). The design carries 10,883
+  hold buffers, 2,074 on scan links (9,433 and 1,586), the cost of the
+  larger margin, and 67,475 cells (66,025).
+* The ECO's mode sessions estimate the nets of cells that earlier
+  sessions changed, and every mode is timed again on the ECO's own
+  extraction after a route. The own checks read sign-off's output from
+  the folder that sign-off writes (``SIGNOFF_OUT``).
+* The outline, pins, scan chains, clock trees, RTL and constraints are
+  those of release 1.1.
+
+What is open:
+
+* An ECO that has to route takes as long as a full detailed route (2 h
+  for 372 nets in R13E), because each of the router's passes covers the
+  whole die, and no database whose ECO routed has been signed off.
+* The README lists the other open items.
+
 Release 1.1
 -----------
 
@@ -127,10 +181,11 @@ Liberty model for ``func`` and for ``capture`` at each of SS, TT and FF
 without port drivers or loads), the model constraints and a top-level
 budget, under ``build/handoff``. ``make views-update`` copies the models,
 their constraints, the LEF and the budget into ``views/``, which sign-off
-compares with the rebuilt ones. The committed views are R13's
-(``6_final``, commit 7ceb74e). ``make model-check`` compares the models
-with flat timing of the routed block (R13: setup and hold within 4.5 ps,
-clock-to-output within 0.1 ps). ``doc/integration.rst`` tells a chip
-team how to place, connect, time, power and test a copy;
-``doc/scan_test.rst`` gives the scan test procedure and ``doc/power.rst``
-the power by mode (``views/power_modes.txt``, R13's).
+compares with the rebuilt ones. The committed views are R13G's (commit
+bb8bdd4), which R14's ``make views`` built again file for file.
+``make model-check`` compares the models with flat timing of the routed
+block (R14: setup and hold within 4.5 ps, clock-to-output within
+0.2 ps). ``doc/integration.rst`` tells a chip team how to place,
+connect, time, power and test a copy; ``doc/scan_test.rst`` gives the
+scan test procedure and ``doc/power.rst`` the power by mode
+(``views/power_modes.txt``, R14's).

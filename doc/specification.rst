@@ -697,8 +697,10 @@ This is the outline that joins the limits as the goal on
 ``die_area_um2`` at RTL freeze, and the flow has fixed it since. Run R08
 starts at 54.54% of the core at floorplan and reaches 55.20% after
 placement, since placement adds buffers; its routed design, with the clock
-trees and hold buffers, fills 60.42% of the core, as does R13's, release
-1.1 (R05: 56.3%, 57.0% and 61.6%, before the RTL changes of R08).
+trees and hold buffers, fills 60.42% of the core. R14's, release 1.2,
+fills 60.77% by sign-off's count, the larger hold margin of its global
+route stage adding 1,450 hold buffers (R05: 56.3%, 57.0% and 61.6%,
+before the RTL changes of R08).
 
 The core is cut into three bands that follow the clocks. The middle band
 holds the two-clock SRAMs and is 36.18 um tall, which is one upright
@@ -755,14 +757,15 @@ Signals use M2 to M7, and M8 and M9 carry only power.
 Sign-off figures
 ----------------
 
-Run R13, release 1.1 (``make signoff`` from an empty build at commit
-0eaec5d, its routed design ``6_final`` signed off at 7ceb74e), reads
-``SIGNOFF PASS`` from the sign-off command and passes every own check. It
-gives against this specification's limits: 2.1583 clk_lk per flit each
-way (limit 2.2), a worst downstream latency of 10.276 ns (7 clk_fl + 6
-clk_lk, 13 ns), worst setup +7.7 ps and worst hold +1.5 ps over
+Run R14, release 1.2 (``make signoff`` from an empty build, started at
+commit 3b16451 with the views of bb8bdd4), reads ``SIGNOFF PASS`` from
+the sign-off command and passes every own check, all in one run of the
+target, which is the rule by which the design is signed off. It gives
+against this specification's limits: 2.1583 clk_lk per flit each way
+(limit 2.2), a worst downstream latency of 10.276 ns (7 clk_fl + 6
+clk_lk, 13 ns), worst setup +20.5 ps and worst hold +7.9 ps over
 ``func``, ``shift`` and ``capture`` at SS, TT and FF, static drop of
-2.05% on VDD and 1.79% on VSS in ``func`` (2.5%), a die of 31,750 um2
-(31,800), within ``clk_fl`` a skew of 49.0 ps at SS (80) and 384.4 ps
+2.06% on VDD and 1.80% on VSS in ``func`` (2.5%), a die of 31,750 um2
+(31,800), within ``clk_fl`` a skew of 48.7 ps at SS (80) and 384.0 ps
 from the port (420), and every cell within 12.42 um of a tap (30). The
 README gives every figure with its run.
