@@ -54,3 +54,4 @@ picture-def:
 	echo "read_db $(PICTURE_DB); write_def build/picture/layout.def" > build/picture/write_def.tcl
 	openroad -exit -no_init build/picture/write_def.tcl
 	klayout -zz -rd def_file=build/picture/layout.def -rd lefs="$(PICTURE_LEFS)" -rd out=runs/layout.png -r flow/layout_picture_def.py
+include eco/sources.mk
