@@ -167,8 +167,18 @@ acknowledged and change nothing.
 Registers
 ---------
 
-All counters are 32 bits wide, wrap, and are cleared by their domain's
-reset. Writing a counter sets it.
+All counters are 32 bits wide and are cleared by their domain's reset.
+Writing a counter sets it, and the counter counts on from the written
+value. What an event does to a counter at ``32'hFFFF_FFFF`` depends on the
+release:
+
+===========  ============================================================
+Release      Counter at ``32'hFFFF_FFFF`` with an event
+===========  ============================================================
+1.2          wraps to 0
+1.3 (ECO 1)  holds at ``32'hFFFF_FFFF`` until the counter is written or its
+             domain is reset
+===========  ============================================================
 
 =======  ======================  ======  ===========  ==================================================
 Address  Name                    Access  Domain       Content
@@ -200,6 +210,9 @@ Case                                                   Outcome
 Two register accesses to one address                   The port takes one access at a time, so they
                                                        complete in order.
 A counter write in the cycle of its event              The written value stands, and the event is lost.
+A counter write at all ones                            The written value stands, and the counter counts
+                                                       on from it.
+A counter write at all ones in the cycle of its event  The written value stands, and the event is lost.
 An access to a fast register while its domain is in    No acknowledge until the reset ends, then the
 reset                                                  access is made.
 ``rst_reg_n`` during an access                         No acknowledge for it. Whether a write took effect

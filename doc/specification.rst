@@ -669,7 +669,13 @@ Signal                       Dir  Meaning
 ===========================  ===  ============================================
 
 Counter events are one-cycle pulses in their own domain, named after their
-register.
+register. In each fast domain's counter bank (``flc_counter_bank``) a write
+takes priority over the event of the same cycle, which is lost. In release
+1.2 a counter wraps from ``32'hFFFF_FFFF`` to 0. From release 1.3 (ECO 1)
+the event is taken only while the count is not all ones, so a counter at
+all ones holds until it is written or its domain is reset. A write at all
+ones sets the counter, and one in the cycle of an event at all ones keeps
+the written value, as every write in the cycle of an event does.
 
 Floorplan
 ---------
