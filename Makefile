@@ -247,10 +247,11 @@ $(FLOW_RESULTS)/6_eco.odb: $(FLOW_RESULTS)/6_final.odb $(ECO_ONLY_INPUTS) $(PROJ
 
 # Picture of the final layout
 PICTURE_GDS ?= $(FLOW_RESULTS)/6_final.gds
+PICTURE_OUT ?= $(PROJECT_DIR)/runs/layout.png
 
 picture:
 	mkdir -p $(PROJECT_DIR)/runs
-	klayout -zz -rd gds=$(PICTURE_GDS) -rd lyp=$(PLATFORM_DIR)/KLayout/asap7.lyp -rd out=$(PROJECT_DIR)/runs/layout.png -r $(PROJECT_DIR)/flow/layout_picture.py
+	klayout -zz -rd gds=$(PICTURE_GDS) -rd lyp=$(PLATFORM_DIR)/KLayout/asap7.lyp -rd out=$(PICTURE_OUT) -r $(PROJECT_DIR)/flow/layout_picture.py
 
 # CI: synthesis through global placement, then the placement checks
 ci-place: floorplan
@@ -280,6 +281,7 @@ orfs-%:
 include project.mk
 include views/views.mk
 include checks/power.mk
+include eco/eco.mk
 
 # Bump table of the sign-off configuration, from the floorplan
 bumps: floorplan

@@ -22,15 +22,19 @@ VIEWS_MODELS := $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),
 VIEWS_SDCS := $(foreach mode,$(VIEWS_MODES),$(HANDOFF)/$(mode)_model.sdc)
 VIEWS_SPEFS := $(foreach corner,$(VIEWS_CORNERS),$(HANDOFF)/barasat_flc_$(corner).spef)
 VIEWS_DESIGN := $(addprefix $(HANDOFF)/,barasat_flc.def barasat_flc.v barasat_flc.pg.v)
-VIEWS_COMMITTED := $(notdir $(VIEWS_MODELS) $(VIEWS_SDCS)) barasat_flc.lef barasat_flc.budget.toml
+VIEWS_COMMITTED ?= $(notdir $(VIEWS_MODELS) $(VIEWS_SDCS)) barasat_flc.lef barasat_flc.budget.toml
 
 .PHONY: views views-update
 
 views: $(VIEWS_MODELS) $(HANDOFF)/barasat_flc.lef $(HANDOFF)/barasat_flc.budget.toml \
 	$(VIEWS_DESIGN) $(VIEWS_SPEFS) $(HANDOFF)/barasat_flc.gds $(HANDOFF)/manifest.txt
 
+# VIEWS_COMMIT and VIEWS_COMMITTED name another level's folder and files
+VIEWS_COMMIT ?= $(VIEWS_SOURCE)
+
 views-update: views
-	cp $(addprefix $(HANDOFF)/,$(VIEWS_COMMITTED)) $(VIEWS_SOURCE)/
+	mkdir -p $(VIEWS_COMMIT)
+	cp $(addprefix $(HANDOFF)/,$(VIEWS_COMMITTED)) $(VIEWS_COMMIT)/
 
 # Model constraints
 # The mode's SDC without the port drivers and loads. write_timing_model

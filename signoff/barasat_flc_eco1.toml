@@ -1,0 +1,131 @@
+# Sign-off configuration of ECO 1 (release 1.3): saturating event counters
+# on release 1.2's routed design
+include = ["signoff/barasat_flc.limits.toml", "signoff/barasat_flc.bumps.toml"]
+name = "barasat_flc-eco1"
+design = "eco/design.json"
+patience = 4
+
+[files]
+synth = "build/flow/results/asap7/barasat_flc/eco1/1_2_yosys.v"
+odb = "build/flow/results/asap7/barasat_flc/eco1/6_eco.odb"
+gds = "build/flow/results/asap7/barasat_flc/eco1/6_eco.gds"
+
+[[mode]]
+name = "func"
+sdc = ["flow/sdc/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/sdc/shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["flow/sdc/capture.sdc"]
+# SRAMs: the kit's LEF and GDS, the project's models with the LEF's pins, and
+# Liberty copies without power groups so that IR analysis loads only the
+# specification's figures
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["model/macros/fakeregfile_128x64.sv"]
+lib = "build/views/fakeregfile_128x64.lib"
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["model/macros/fakeregfile_64x64.sv"]
+lib = "build/views/fakeregfile_64x64.lib"
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["model/macros/fakeram_256x64.sv"]
+lib = "build/views/fakeram_256x64.lib"
+
+# Clock-domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_link.u_ds_retry.acked_gray", "u_link.u_ds_retry.sent_gray", "u_link.u_ds_retry.write_gray", "u_link.u_ds_retry.write_pointer[7]", "u_link.u_us_msg_queue.consumed_gray", "u_link.u_us_msg_queue.write_gray"]
+reason = "Gray pointers of the two-clock SRAMs, each stepping by one per cycle of its own clock, and the write pointer's wrap bit"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_bridge_fl.request", "u_reg_bridge_fl.acknowledge", "u_reg_bridge_lk.request", "u_reg_bridge_lk.acknowledge"]
+reason = "four-phase handshake of the register bridges"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["phy_link_up"]
+to = ["u_reg_port.u_sync_link_up.stage1"]
+reason = "link-up level read in the STATUS register; in clk_lk it is a timed input"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reset_sync_fl.rst", "u_reset_sync_lk.restart"]
+reason = "the fast domains' reset state, read in the STATUS register"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_fl_n", "rst_lk_n", "rst_reg_n"]
+reason = "outside reset pins, each taken through a two-flop synchronizer in every domain it resets"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_bridge_fl.held_address", "u_reg_bridge_fl.held_write", "u_reg_bridge_fl.held_write_data", "u_reg_bridge_lk.held_address", "u_reg_bridge_lk.held_write", "u_reg_bridge_lk.held_write_data"]
+reason = "held stable by the register side while the request is high, loaded on the fast side after its request synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_bridge_fl.read_data", "u_reg_bridge_lk.read_data"]
+to = ["u_reg_port.reg_rdata"]
+reason = "held stable by the fast side while the acknowledge is high, loaded after the acknowledge synchronizer"
+
+# Scan chains and clock gate test enables are added by the flow
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after synthesis and stitched into 16 chains after placement, and every functional clock gate's test enable is tied to scan_en"
+
+
+# Release 1.2's routed design is the start. The ECO adds cells on fill sites
+# and routes only its own nets, so nothing else may change.
+[frozen]
+start = "build/flow/results/asap7/barasat_flc/base/6_eco.odb"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
+layers = ["M8", "V8", "M9"]
+reason = "ECO 1 changes the counters' logic only; ports, pins, outline, clock trees, the placement of every start cell and the power mesh stay as release 1.2 has them"
+
+# Goals of the ECO, on the frozen check's figures. The plan estimates about
+# 120 new cells, and the trial route on release 1.2's design (run R15T)
+# changed the nets counted below.
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_added"
+max = 240
+
+[[goal]]
+figure = "nets_rerouted"
+max = 1718
+
+# Hand-off views of the ECO (make eco1-views-update); the LEF is release 1.2's
+[[rebuilt]]
+committed = "views/eco1/barasat_flc_*.lib"
+built = "build/handoff-eco1/barasat_flc_*.lib"
+
+[[rebuilt]]
+committed = "views/barasat_flc.lef"
+built = "build/handoff-eco1/barasat_flc.lef"
+
+# Faults of the saturation cases
+# Either bank wraps again: the frozen counter module, copied into
+# build/eco1/rtl under another name, takes the place of one instance
+[[fault]]
+name = "fabric_counters_wrap"
+build = "sh tests/cases/counters_wrap.sh u_counters_fl"
+fails = "bench"
+
+[[fault]]
+name = "link_counters_wrap"
+build = "sh tests/cases/counters_wrap.sh u_counters_lk"
+fails = "bench"
