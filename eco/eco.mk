@@ -75,20 +75,29 @@ eco1-route: eco1-edit
 	  $(call eco1_stamp,route); \
 	fi
 
-# Spliced design, final report and GDS
-ECO1_LAYOUT_INPUTS = $(ECO1_RESULTS)/edited.def $(ECO1_RESULTS)/routed_scratch.def $(ECO1_RESULTS)/routed_nets.txt \
-	$(ECO1_START_SDC) $(PROJECT_DIR)/eco/splice.py $(PROJECT_DIR)/eco/final.tcl
+# Routed design, setup, final report and GDS
+# The counters' top bits lose up to 130 ps of setup to the detector, which
+# eco/setup_swap.tcl wins back by SLVT swaps down to the margin (ps).
+ECO1_SETUP_MARGIN ?= 15
+ECO1_LAYOUT_INPUTS = $(ECO1_RESULTS)/edited.odb $(ECO1_RESULTS)/routed_scratch.def $(ECO1_RESULTS)/routed_nets.txt \
+	$(ECO1_START_SDC) $(PROJECT_DIR)/eco/wires.py $(PROJECT_DIR)/eco/final.tcl $(PROJECT_DIR)/eco/setup_swap.tcl \
+	$(PROJECT_DIR)/flow/sdc/func.sdc $(GATE_LIBS)
 
-eco1-layout: eco1-route
+eco1-layout: eco1-route $(GATE_LIBS)
 	@if $(call eco1_kept,layout,$(ECO1_LAYOUT_INPUTS)); then \
 	  echo "ECO 1 layout: inputs unchanged, kept"; \
 	else \
 	  rm -f $(ECO1_RESULTS)/layout.sha1 $(ECO1_RESULTS)/6_*; \
-	  python3 $(PROJECT_DIR)/eco/splice.py --edited $(ECO1_RESULTS)/edited.def --routed $(ECO1_RESULTS)/routed_scratch.def \
-	    --nets $(ECO1_RESULTS)/routed_nets.txt --out $(ECO1_RESULTS)/spliced.def || exit 1; \
+	  python3 $(PROJECT_DIR)/eco/wires.py --routed $(ECO1_RESULTS)/routed_scratch.def \
+	    --nets $(ECO1_RESULTS)/routed_nets.txt --out $(ECO1_RESULTS)/routed_wires.tcl || exit 1; \
 	  ECO_WORK=$(ECO1_RESULTS) ECO_START_SDC=$(ECO1_START_SDC) \
 	    $(ORFS_ECO1) run RUN_SCRIPT=$(PROJECT_DIR)/eco/final.tcl RUN_LOG_NAME_STEM=eco1_final || exit 1; \
+	  ECO_DESIGN=$(ECO1_RESULTS)/6_1_fill.odb ECO_WORK=$(ECO1_RESULTS) ECO_SETUP_MARGIN=$(ECO1_SETUP_MARGIN) \
+	    HOLD_GATE_VIEWS=$(GATE_VIEWS) $(ORFS_ECO1) run RUN_SCRIPT=$(PROJECT_DIR)/eco/setup_swap.tcl \
+	    RUN_LOG_NAME_STEM=eco1_setup_swap || exit 1; \
+	  grep 'FLW-1023' $(ECO1_LOGS)/eco1_setup_swap.log; \
 	  $(ORFS_ECO1) do-6_report do-gds || exit 1; \
+	  cp $(ECO1_RESULTS)/6_1_fill.sdc $(ECO1_RESULTS)/6_final.sdc || exit 1; \
 	  $(call eco1_stamp,layout); \
 	fi
 

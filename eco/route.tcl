@@ -3,7 +3,8 @@
 # wiring, its shapes copied into special wires, so that the detailed router
 # sees them as fixed metal and never rips them up or reroutes near them. The
 # session reads the edited DEF, since making nets special on a database read
-# from the .odb crashes, and its result is spliced back into that DEF.
+# from the .odb crashes. Its wires are then encoded into the edited
+# database (eco/final.tcl).
 read_lef $::env(TECH_LEF)
 foreach lef [concat $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {
   read_lef $lef

@@ -93,9 +93,9 @@ keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 layers = ["M8", "V8", "M9"]
 reason = "ECO 1 changes the counters' logic only; ports, pins, outline, clock trees, the placement of every start cell and the power mesh stay as release 1.2 has them"
 
-# Goals of the ECO, on the frozen check's figures. The plan estimates about
-# 120 new cells, and the trial route on release 1.2's design (run R15T)
-# changed the nets counted below.
+# Goals of the ECO, on the frozen check's figures: at most twice the plan's
+# estimate of 120 new cells, and at most twice the 802 nets that the frozen
+# check counted as rerouted on the ECO of release 1.2's kept build (run R15K).
 [[goal]]
 figure = "cells_moved"
 max = 0
@@ -106,7 +106,7 @@ max = 240
 
 [[goal]]
 figure = "nets_rerouted"
-max = 1718
+max = 1604
 
 # Hand-off views of the ECO (make eco1-views-update); the LEF is release 1.2's
 [[rebuilt]]
