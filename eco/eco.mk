@@ -81,7 +81,7 @@ eco1-route: eco1-edit
 ECO1_SETUP_MARGIN ?= 15
 ECO1_LAYOUT_INPUTS = $(ECO1_RESULTS)/edited.odb $(ECO1_RESULTS)/routed_scratch.def $(ECO1_RESULTS)/routed_nets.txt \
 	$(ECO1_START_SDC) $(PROJECT_DIR)/eco/wires.py $(PROJECT_DIR)/eco/final.tcl $(PROJECT_DIR)/eco/setup_swap.tcl \
-	$(PROJECT_DIR)/flow/sdc/func.sdc $(GATE_LIBS)
+	$(PROJECT_DIR)/eco/apply_swaps.tcl $(PROJECT_DIR)/flow/sdc/func.sdc $(GATE_LIBS)
 
 eco1-layout: eco1-route $(GATE_LIBS)
 	@if $(call eco1_kept,layout,$(ECO1_LAYOUT_INPUTS)); then \
@@ -96,6 +96,8 @@ eco1-layout: eco1-route $(GATE_LIBS)
 	    HOLD_GATE_VIEWS=$(GATE_VIEWS) $(ORFS_ECO1) run RUN_SCRIPT=$(PROJECT_DIR)/eco/setup_swap.tcl \
 	    RUN_LOG_NAME_STEM=eco1_setup_swap || exit 1; \
 	  grep 'FLW-1023' $(ECO1_LOGS)/eco1_setup_swap.log; \
+	  ECO_DESIGN=$(ECO1_RESULTS)/6_1_fill.odb ECO_WORK=$(ECO1_RESULTS) \
+	    $(ORFS_ECO1) run RUN_SCRIPT=$(PROJECT_DIR)/eco/apply_swaps.tcl RUN_LOG_NAME_STEM=eco1_apply_swaps || exit 1; \
 	  $(ORFS_ECO1) do-6_report do-gds || exit 1; \
 	  cp $(ECO1_RESULTS)/6_1_fill.sdc $(ECO1_RESULTS)/6_final.sdc || exit 1; \
 	  $(call eco1_stamp,layout); \

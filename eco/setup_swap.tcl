@@ -3,7 +3,7 @@
 # chain, a string of a dozen OR gates, so the detector ahead of it costs the
 # top bits about 150 ps at SS. Every cell on a path below the margin is
 # swapped to its SLVT twin, which has the same footprint and pins, so no
-# cell moves and no wire changes.
+# cell moves and no wire changes. eco/apply_swaps.tcl saves them.
 source $::env(SCRIPTS_DIR)/load.tcl
 
 define_corners {*}$::env(CORNERS)
@@ -71,7 +71,9 @@ for {set round 1} {$round <= 200} {incr round} {
 utl::info FLW 1023 [format "Setup after the swaps: %.1f ps at slow, %.1f ps at fast; %d cells swapped." \
   [sta::worst_slack -corner slow -max] [sta::worst_slack -corner fast -max] [llength $swapped]]
 
+# The swaps are listed, not saved here: extraction has put every wire in
+# order, which moves default extensions off points inside a path, and the
+# GDS streamed from such a DEF loses those ends (LVS gds/wires, run R15K).
 set channel [open $::env(ECO_WORK)/swapped_cells.txt w]
 puts $channel [join $swapped "\n"]
 close $channel
-write_db $::env(ECO_DESIGN)
