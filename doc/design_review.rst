@@ -388,6 +388,75 @@ Plan findings
        R13E's ECO timed in every mode on its own extraction with no
        STA-1651 (hold +8.5 ps at worst, setup +7.3 ps); R14's ECO
        sessions, which repaired nothing, hold no STA-1651 either
+   * - V1
+     - The ECO route cost a full detailed route, since each of the
+       router's passes covers the whole die (R13E: 372 nets in 2 h 0 min).
+     - high
+     - The ECO's nets are routed in a scratch session from the edited DEF
+       in which every other signal net is held as special wiring, and
+       their wires are encoded back into the edited database. Nets with a
+       wire on M1 or M2 over a new cell are routed with them.
+     - ``runs/r15k_eco1.rst``: R15K routed 859 nets in 19 min 18 s with no
+       violation, 802 counted as rerouted by the frozen check; run R15's
+       stage times are later work
+   * - V2
+     - Release 1.2 holds no spare cells, so no fix after tape-out can be
+       metal-only.
+     - medium
+     - Later work: a revision that places spare-cell groups after global
+       placement. ECO 1's hand-off note states that it changes the base
+       layers.
+     - ``views/eco1/README.rst``
+   * - V3
+     - 10,883 hold buffers, a sixth of the placed cells.
+     - medium
+     - Later work: a power and area recovery release traces the hold paths
+       to their cause. ECO 1 adds no hold buffer.
+     - none yet
+   * - W1
+     - ``make signoff`` with both levels could not end in a session with
+       an ECO route like R13E's.
+     - high
+     - The route of V1, and ``make signoff`` runs release 1.2's views,
+       sign-off and checks beside the ECO's edit and route, each on about
+       half of the cores.
+     - R15K's ECO steps (edit, 19 min route, layout, ECO stage) on the kept
+       build; run R15 from an empty build is later work
+   * - W2
+     - Routing only the new and changed nets leaves out the nets that
+       stopped four earlier ECO routes with DRT-1231.
+     - high
+     - The route set takes the contact and access scans' nets as well (79
+       and 0 on release 1.2), and the nets over the new cells, and the
+       ``nets_rerouted`` goal is twice the frozen check's count on
+       release 1.2's kept build.
+     - ``runs/r15k_eco1.rst``; goal 1,604 in
+       ``signoff/barasat_flc_eco1.toml``
+   * - W3
+     - An ``except`` entry for removed fill would match no change and fail
+       the frozen check.
+     - medium
+     - ``[frozen]`` has no ``except``. The check passed 9 of 9 items on
+       R15K's design with fill removed under the new cells.
+     - R15K's sign-off (``runs/r15k_signoff.txt``)
+   * - W4
+     - A goal on the ECO's run time has no figure in the sign-off run.
+     - medium
+     - Goals bound only ``cells_added``, ``cells_moved`` and
+       ``nets_rerouted``. The route time is in the run record.
+     - R15K's goals check
+   * - W5
+     - The patched testbench would still expect wrapped counters after
+       ``32'hFFFF_FFF0`` and the traffic.
+     - medium
+     - ``counter_expect`` takes the saturating sum, the error counters stay
+       unsaturated, and the registers run adds saturation, a write at all
+       ones, a write in the cycle of an event at all ones and a reset after
+       saturation in both domains. The interface page gives each
+       release's rule.
+     - bench +test=registers on the patched RTL (``make eco1-function``)
+       and on the ECO netlist (R15K's gatesim); faults
+       ``fabric_counters_wrap`` and ``link_counters_wrap`` caught
    * - S1
      - Cancel and rollback missed slots already in the downstream message
        queue when the link was loaded.

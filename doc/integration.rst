@@ -18,6 +18,13 @@ design, ``6_final``, in place of an ECO that did not finish. Each figure
 stands once, in a table with its run, so that a new run changes one row.
 Runs R05 to R14 share the outline, the pins and the scan chains' lengths.
 
+Release 1.3 (ECO 1, the level ``barasat_flc-eco1``) changes what the
+event counters do at all ones and keeps the outline, pins, abstract, scan
+chains, clock trees and power mesh of release 1.2. It changes the base
+layers and M1 to M7, and its timing models are its own. Its note for the
+top is ``views/eco1/README.rst``, and its figures are in run R15K's
+record (``runs/r15k_eco1.rst``).
+
 Outline and pins
 ----------------
 

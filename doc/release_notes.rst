@@ -1,6 +1,52 @@
 Barasat-FLC release notes
 =========================
 
+Release 1.3 (ECO 1)
+-------------------
+
+Release 1.3 is ECO 1 on release 1.2's routed design, the sign-off level
+``barasat_flc-eco1`` (``signoff/barasat_flc_eco1.toml``). Every event
+counter stops at ``32'hFFFF_FFFF`` and holds there until it is written or
+its domain is reset, where release 1.2 wraps to 0. A write still sets a
+counter, and a write in the cycle of an event still wins. Release 1.2
+stays as it is: its RTL, testbench, model and flow are locked, and ``make
+signoff`` builds it again and signs it off as ``barasat_flc``.
+
+Release 1.3 is not made yet. Run R15K (``runs/r15k_eco1.rst``) made the
+ECO with ``make eco1`` on release 1.2's build of run R14, kept under
+``/var/cache``, whose flow inputs hash as the committed ones, at commit
+2b33698. Its sign-off read ``SIGNOFF FAIL barasat_flc-eco1: 28 passed;
+failed: equiv, routing, drc`` (``runs/r15k_signoff.txt``), and every own
+check passed on the ECO's design (clock-check, occ-sim, scan-sim,
+capture-sim, xcheck, vt-share, scan-en-check, model-check). The three
+failures stand as pending rows:
+
+* ``drc`` and ``routing``: 109 corner-to-corner spacings between the
+  ECO's new wires and wires of held nets, which the router does not
+  check against special wiring.
+* ``equiv``: 225 registers of the CRC units, which the ECO does not
+  touch, left undecided between release 1.2's mapping of their XOR trees
+  and the patched synthesis's.
+
+Run R15, ``make signoff`` from an empty build giving both levels in one
+run, and ``--release`` on both, are still to be made.
+
+What changed from release 1.2:
+
+* ``eco/counter_saturate.patch`` on ``flc_counter_bank``, the testbench
+  and no model file (the reference model predicts no counter). The
+  registers run checks saturation, a write at all ones, a write in the
+  cycle of an event at all ones and a reset after saturation in both
+  domains.
+* 100 new cells (an all-ones detector and an event gate for each
+  counter) on fill sites, no start cell moved, and 170 cells on the
+  counters' paths swapped to SLVT for setup. 859 nets routed in 19 min
+  with every other net held, 802 of them changed. Sign-off reads setup
+  +20.5 ps, hold +6.7 ps in ``shift`` and +7.9 ps in ``func`` and
+  ``capture``.
+* Pins, outline, LEF, model SDCs, clock trees and the power mesh are
+  release 1.2's. ``views/eco1/README.rst`` is the note for the top.
+
 Release 1.2
 -----------
 

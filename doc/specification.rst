@@ -775,3 +775,10 @@ clk_lk, 13 ns), worst setup +20.5 ps and worst hold +7.9 ps over
 (31,800), within ``clk_fl`` a skew of 48.7 ps at SS (80) and 384.0 ps
 from the port (420), and every cell within 12.42 um of a tap (30). The
 README gives every figure with its run.
+
+ECO 1 (release 1.3, the level ``barasat_flc-eco1``) is not signed off.
+Run R15K, the ECO on R14's kept build at commit 2b33698, gives the same
+link rates and latency, setup +20.5 ps and hold +6.7 ps, the same drop
+and die, a ``clk_fl`` skew of 48.8 ps and 384.1 ps from the port, but
+fails the sign-off command's ``drc``, ``routing`` and ``equiv`` checks.
+Run R15, both levels from an empty build, is still to be made.

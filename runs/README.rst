@@ -202,3 +202,28 @@ of the fast and slow corners. Each run has its record beside this file.
      - 0 (69 windows)
      - 67,475 cells, 10,883 hold; cell area 10,122 (sign-off)
      - r14_release.rst
+   * - R15T
+     - 46a4983 (trial copy of the RTL change) on R14's kept build
+     - ECO 1 trial: edit 100 cells; first route held every other net and
+       stopped at 3 violations against held wires over the new cells;
+       second route (nets over new cells added) 859 nets, 0 violations in
+       22 min 40 s on 8 threads; setup -70.1 ps (trial extraction)
+     - -70.1 (func and capture SS)
+     - 
+     - +7.0 (shift FF)
+     - 
+     - 0
+     - +100 cells
+     - r15k_eco1.rst
+   * - R15K
+     - 2b33698 (``make eco1`` on R14's kept build)
+     - ECO 1: 100 cells, 859 nets routed in 19 min 18 s on 10 threads with
+       0 violations, 170 SLVT swaps; ECO stage kept the design (hold
+       above the trigger); sign-off FAIL: 28 passed; equiv (225 CRC registers undecided), routing and drc (109 corner spacings against held nets); every own check passes
+     - +20.5 (func and capture SS)
+     - 0
+     - +6.9 (shift FF); +7.9 (func and capture FF)
+     - 0
+     - 50 (69 windows; corner spacing)
+     - 67,575 cells; cell area 10,133 (sign-off)
+     - r15k_eco1.rst
