@@ -188,7 +188,13 @@ corner to corner. The router takes the held nets' special wiring as
 fixed metal but applies no corner spacing to it, so it neither saw nor
 repaired these. The planned fix is to keep the held nets that come near
 the ECO's nets routable in the scratch session, as wires that the router
-may rip up, and to encode back only the nets whose wires changed.
+may rip up, and to encode back only the nets whose wires changed. The
+router's own checker can find what is left: ``drt::check_drc`` over the
+whole of R15K's design took 9 min 44 s on 4 threads and listed 837
+markers, 168 of them corner spacings (``Corner Spacing`` between, for
+example, ``_00718_`` and ``net10613`` on M2). Release 1.2's design has
+not been run through it yet, so which of the other markers are the
+ECO's is not known.
 
 Own checks
 ----------
