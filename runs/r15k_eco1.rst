@@ -192,9 +192,11 @@ may rip up, and to encode back only the nets whose wires changed. The
 router's own checker can find what is left: ``drt::check_drc`` over the
 whole of R15K's design took 9 min 44 s on 4 threads and listed 837
 markers, 168 of them corner spacings (``Corner Spacing`` between, for
-example, ``_00718_`` and ``net10613`` on M2). Release 1.2's design has
-not been run through it yet, so which of the other markers are the
-ECO's is not known.
+example, ``_00718_`` and ``net10613`` on M2). On release 1.2's ``6_eco.odb`` the
+same command lists 722 (9 min 59 s), so the ECO adds 127 markers and
+clears 12: 110 corner spacings, 10 ``Lef58EolKeepOut``, 3 ``Min Width``,
+3 ``Lef58SpacingEndOfLine`` and 1 metal spacing. The new markers against
+release 1.2's can gate the ECO route in the flow.
 
 Own checks
 ----------
