@@ -22,11 +22,17 @@ capture-sim, xcheck, vt-share, scan-en-check, model-check). The three
 failures stand as pending rows:
 
 * ``drc`` and ``routing``: 109 corner-to-corner spacings between the
-  ECO's new wires and wires of held nets, which the router does not
-  check against special wiring.
+  ECO's new wires and wires of held nets. The router applies no corner
+  spacing between a wire it routes and one it did not route in the same
+  run, and five repairs in run R15H (``runs/r15h_route_repair.rst``) did
+  not end clean. The router's own check, now among the ECO's own checks
+  (``make eco1-route-check``), fails with 124 markers on ECO nets.
 * ``equiv``: 225 registers of the CRC units, which the ECO does not
   touch, left undecided between release 1.2's mapping of their XOR trees
-  and the patched synthesis's.
+  and the patched synthesis's, again with signoff 1.6d (R15H). It is a
+  tool row; ``make eco1-cone-equiv`` compares those units' next states as
+  algebraic normal forms instead and proves 2,093 of their 2,098
+  registers equal, with 5 undecided and none differing.
 
 Run R15, ``make signoff`` from an empty build giving both levels in one
 run, and ``--release`` on both, are still to be made.

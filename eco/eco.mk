@@ -127,7 +127,7 @@ ECO1_HANDOFF := $(PROJECT_DIR)/build/handoff-eco1
 ECO1_VIEWS = $(MAKE) --no-print-directory VIEWS_RESULTS=$(ECO1_RESULTS) STAGE=eco HANDOFF=$(ECO1_HANDOFF) \
 	VIEWS_COMMIT=$(PROJECT_DIR)/views/eco1 VIEWS_COMMITTED="$(notdir $(VIEWS_MODELS)) barasat_flc.budget.toml"
 
-.PHONY: eco1-views eco1-views-update eco1-picture eco1-checks
+.PHONY: eco1-views eco1-views-update eco1-picture eco1-checks eco1-route-check eco1-cone-equiv eco1-cone-equiv-case
 
 eco1-views: eco1
 	$(ECO1_VIEWS) views
@@ -145,6 +145,39 @@ eco1-signoff-run: $(MACRO_VIEWS)
 	signoff run $(ECO1_SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(ECO1_SIGNOFF_OUT) $(SIGNOFF_ARGS)
 
 eco1-checks:
+	@status=0; \
 	$(MAKE) --no-print-directory -k checks FLOW_RESULTS=$(ECO1_RESULTS) STAGE=eco CHECKS_WORK=$(PROJECT_DIR)/build/checks-eco1 \
 	  SIGNOFF_OUT=$(ECO1_SIGNOFF_OUT) MODEL_HANDOFF=$(ECO1_HANDOFF) \
-	  VT_FLOORPLAN_DB=$(FLOW_RESULTS)/2_floorplan.odb VT_PLACED_DB=$(FLOW_RESULTS)/3_place.odb
+	  VT_FLOORPLAN_DB=$(FLOW_RESULTS)/2_floorplan.odb VT_PLACED_DB=$(FLOW_RESULTS)/3_place.odb || status=1; \
+	$(MAKE) --no-print-directory eco1-route-check || status=1; \
+	$(MAKE) --no-print-directory eco1-cone-equiv || status=1; \
+	exit $$status
+
+# The router's check of the ECO's routed design
+ECO1_ROUTE_CHECK := $(PROJECT_DIR)/build/checks-eco1/route
+
+eco1-route-check:
+	@mkdir -p $(ECO1_ROUTE_CHECK)
+	@ECO_DESIGN=$(ECO1_RESULTS)/6_eco.odb ECO_WORK=$(ECO1_ROUTE_CHECK) ECO_NETS=$(ECO1_RESULTS)/routed_nets.txt \
+	  $(OPENROAD) $(PROJECT_DIR)/eco/route_check.tcl > $(ECO1_ROUTE_CHECK)/route_check.log 2>&1; status=$$?; \
+	grep -E 'FLW-104[135]' $(ECO1_ROUTE_CHECK)/route_check.log; \
+	test $$status = 0 || { echo "FAIL: route check, see $(ECO1_ROUTE_CHECK)/route_check.log"; exit 1; }
+
+# Next states of the CRC units against the patched synthesis
+# The sign-off's proof leaves these registers undecided, since two mappings
+# of the same parity trees defeat its SAT sweep; their algebraic normal forms
+# are compared instead.
+ECO1_CONE_REGISTERS = u_ds_fabric.u_ds_crc68_gen.* u_ds_fabric.u_ds_half_check.* \
+	u_us_fabric.u_us_half_crc_gen.* u_link.u_us_crc68_check.* u_us_fabric.u_us_fl_tx.*
+ECO1_CONE_LIBERTY = $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_RVT_TT_nldm_2*.lib*) $(MACRO_VIEWS)
+
+eco1-cone-equiv: $(MACRO_VIEWS)
+	@mkdir -p $(PROJECT_DIR)/build/checks-eco1
+	python3 $(PROJECT_DIR)/checks/cone_equiv.py --gold $(ECO1_RESULTS)/1_2_yosys.v --gate $(ECO1_RESULTS)/6_eco.v \
+	  --liberty $(ECO1_CONE_LIBERTY) $(foreach pattern,$(ECO1_CONE_REGISTERS),--register '$(pattern)') \
+	  --hold scan_en=0 --hold scan_mode=0 --report $(PROJECT_DIR)/build/checks-eco1/cone_equiv.txt
+
+# One XOR2 of a CRC cone made an XNOR2, which the comparison must name
+eco1-cone-equiv-case: $(MACRO_VIEWS)
+	sh $(PROJECT_DIR)/tests/cases/cone_equiv_fault.sh $(PROJECT_DIR)/build/checks-eco1/cases \
+	  $(ECO1_RESULTS)/1_2_yosys.v $(ECO1_RESULTS)/6_eco.v
