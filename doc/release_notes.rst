@@ -24,9 +24,9 @@ failures stand as pending rows:
 * ``drc`` and ``routing``: 109 corner-to-corner spacings between the
   ECO's new wires and wires of held nets. The router applies no corner
   spacing between a wire it routes and one it did not route in the same
-  run, and five repairs in run R15H (``runs/r15h_route_repair.rst``) did
+  run, and six repairs in run R15H (``runs/r15h_route_repair.rst``) did
   not end clean. The router's own check, now among the ECO's own checks
-  (``make eco1-route-check``), fails with 124 markers on ECO nets.
+  (``make eco1-route-check``), fails with 126 markers on ECO nets.
 * ``equiv``: 225 registers of the CRC units, which the ECO does not
   touch, left undecided between release 1.2's mapping of their XOR trees
   and the patched synthesis's, again with signoff 1.6d (R15H). It is a

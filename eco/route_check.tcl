@@ -30,7 +30,7 @@ foreach line [split [read $channel] "\n"] {
     incr markers
   } elseif {[regexp {^\s*srcs: (.*)$} $line -> text]} {
     set sources {}
-    foreach item $text {
+    foreach item [regexp -all -inline {\S+} $text] {
       if {[string match net:* $item]} {
         lappend sources [string range $item 4 end]
       }

@@ -229,11 +229,12 @@ of the fast and slow corners. Each run has its record beside this file.
      - r15k_eco1.rst
    * - R15H
      - 0895b0e and later scripts on R14's kept build, from R15K's route
-     - five repairs of ECO 1's corner spacings in scratch sessions on 12
-       threads (neighbours kept as regular wires, the marked nets routed
-       again, blocks over the markers); none ended clean; the router's
-       own check of R15K's design: 837 markers, 124 on ECO nets (108
-       corner spacings) in 317 s; equiv again with signoff 1.6d: the same
+     - six repairs of ECO 1's corner spacings in scratch sessions on 8
+       and 12 threads (neighbours kept as regular wires, the marked nets
+       routed again, blocks over the markers, both nets of each marker
+       routed again); none ended clean; the router's own check of
+       R15K's design: 837 markers, 126 on ECO nets (110 corner spacings)
+       in 361 s; equiv again with signoff 1.6d: the same
        225 registers undecided (2,484 s)
      - 
      - 

@@ -6,7 +6,7 @@ spacings between the ECO's new wires and wires of held nets, and ``equiv``
 on 225 undecided registers of the CRC units. R15H is a set of attempts on
 the same kept build of R14 (flow inputs hashing as the committed ones),
 starting from R15K's edited design and R15K's first route, with the
-scripts run on 12 threads. None of them ended with a design to sign off,
+scripts run on 12 threads (F on 8). None of them ended with a design to sign off,
 so the committed ECO flow still makes R15K's design, and the ECO level's
 ``drc``, ``routing`` and ``equiv`` stay pending.
 
@@ -20,22 +20,25 @@ net. Markers between untouched nets are counted only, since release 1.2
 already has 722 of them and passes sign-off. On R15K's design (``make
 eco1-route-check`` on 8 threads) it fails, as it must::
 
-  [INFO FLW-1041] Router's check of the whole design: 397 s.
-  [INFO FLW-1043] 837 markers in all, 124 on ECO-routed nets.
-  [ERROR FLW-1045] The ECO route breaks rules against other wires (124 markers, ...).
+  [INFO FLW-1041] Router's check of the whole design: 361 s.
+  [INFO FLW-1043] 837 markers in all, 126 on ECO-routed nets.
+  [ERROR FLW-1045] The ECO route breaks rules against other wires (126 markers, ...).
 
 ==========================  =====  =====  =====
 Marker on an ECO net         M2     M3     M4
 ==========================  =====  =====  =====
-Corner spacing               39     66     3
+Corner spacing               39     68     3
 EOL keep-out                 .      7      3
 EOL spacing                  .      1      1
 Metal spacing                .      1      .
 Minimum width                .      3      .
 ==========================  =====  =====  =====
 
-The 108 corner spacings are the 109 of sign-off's ``routing`` check less
-one. The 124 markers name 105 of the 859 routed nets.
+The 110 corner spacings are the 109 of sign-off's ``routing`` check and
+one more. The 126 markers name 107 of the 859 routed nets. The attempts
+below started from the check's first version, which lost the escapes of
+net names with brackets (17 of the routed nets) and so missed 2 of the
+markers: they worked from 124 markers on 105 nets.
 
 Attempts
 --------
@@ -66,6 +69,11 @@ E      as D at 5 nm, blocks over a pin of the net     744, 375, 336, 36, 29, 27,
        left out (18 of 124), the 98 held nets in      (stopped): shorts and EOL keep-outs of
        the markers kept as regular wires that the     the neighbours against the blocks
        router may rip up
+F      both nets of every marker routed again (203   652, 64, 28, 2, 2, 0 in 19 min on 8
+       nets, 105 ECO nets and 98 neighbours), every  threads; route check after it: 779
+       other net special, no blocks                  markers, 71 on ECO nets, 69 of them on
+                                                     nets just routed again and 4 the same
+                                                     pair as before
 =====  ============================================  ==========================================
 
 B shows the cause more exactly than R15K did. The router applies no
@@ -77,7 +85,7 @@ R15K's route still left 16 markers of those kinds. Between wires that it
 routes in one run it applies corner spacing, and sign-off's ``routing``
 check finds none in release 1.2's full route. Every repair that routes a
 net again therefore exposes its new wires to the same blind spot, at
-about R15K's rate (124 markers on 859 nets).
+about R15K's rate (126 markers on 859 nets).
 
 Keeping neighbours regular (A and C) lets the router route through them
 and rip them up, which takes many passes in a region that dense, and
@@ -86,17 +94,22 @@ only way to a pin. The scripts of A and E are kept with this record
 (``runs/r15h_route_halo.tcl``, ``runs/r15h_route_repair.tcl``); neither
 is part of the flow.
 
+F fixes the pairs it routes again but makes new ones at about a third of
+a marker for each net routed (67 new on 203 nets, against R15K's 126 on
+859), so rounds of it shrink the count by only about a third each, some
+ten rounds of 20 min. F's three nets with brackets in their names were
+not routed again, since its marker list had lost the escapes.
+
 What comes next
 ---------------
 
-Two ways are left. One is to route the ECO's nets in rounds, each
-followed by the route check, routing both nets of every marker again
-together so that the router sees the pair, and stopping when the check
-is clean; at R15K's rate that needs four or five rounds of about 20 min.
-The other is the hold-repair ECO's way on the whole database (R13E: every
-net regular, the ECO's nets routed in one run, 2 h 0 min for 372 nets),
-with the route check to show whether the router then checks new wires
-against kept ones.
+Two ways are left. One is the hold-repair ECO's route on the whole
+database (R13E: every net regular, the ECO's nets routed in one run,
+2 h 0 min for 372 nets), with the route check to show whether the router
+then checks its new wires against kept ones. The other is to mend each
+marker's wire end by script, lengthening or shortening the ECO wire at a
+corner so that the two ends overlap or stand 20 nm apart, behind the
+route check.
 
 The equivalence proof
 ---------------------
