@@ -398,7 +398,11 @@ Plan findings
        wire on M1 or M2 over a new cell are routed with them.
      - ``runs/r15k_eco1.rst``: R15K routed 859 nets in 19 min 18 s with no
        violation, 802 counted as rerouted by the frozen check; run R15's
-       stage times are later work
+       stage times are later work. The held wiring costs corner spacing:
+       the router applies none between its new wires and held ones, and
+       R15K's design has 126 markers on ECO nets by the route check
+       (``make eco1-route-check``), which six repairs in
+       ``runs/r15h_route_repair.rst`` did not clear; open
    * - V2
      - Release 1.2 holds no spare cells, so no fix after tape-out can be
        metal-only.

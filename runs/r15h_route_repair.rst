@@ -139,7 +139,11 @@ left, and finds no difference. Five stay undecided (``crc_ok``,
 ``in_flight[3]`` of ``u_ds_crc68_gen`` and ``incoming[7]`` of
 ``u_us_crc68_check``): their forms still differ over cut variables after
 the splits, and putting the cuts back passes the 100,000-monomial limit.
-The check therefore fails, and stands as a pending row of its own. Its
+A run on those five alone with the limits raised to 3,000 and
+1,000,000 monomials (``--limit 3000 --expansion 1000000``, 731 s,
+4.8 GB) proved ``crc_state[16]``, ``crc_state[25]`` and ``in_flight[3]``
+and left ``crc_ok`` and ``incoming[7]``. The check therefore fails, and
+stands as a pending row of its own. Its
 fault case (``make eco1-cone-equiv-case``) makes one ``XOR2x2`` in the
 cone of ``stage2_crc[3]`` an ``XNOR2x2``, and the check names that
 register::
