@@ -34,7 +34,10 @@ Metal spacing                .      1      .
 Minimum width                .      3      .
 ==========================  =====  =====  =====
 
-The 110 corner spacings are the 109 of sign-off's ``routing`` check and
+The checker is heavy: one session on 6 threads reached 39 GB, and a
+second one beside it was stopped by the kernel for memory, so the route
+check should not run beside another large job. The 110 corner spacings are
+the 109 of sign-off's ``routing`` check and
 one more. The 126 markers name 107 of the 859 routed nets. The attempts
 below started from the check's first version, which lost the escapes of
 net names with brackets (17 of the routed nets) and so missed 2 of the
