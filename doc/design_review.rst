@@ -107,7 +107,8 @@ Plan findings
      - The insertion-delay budget left out the clock controllers.
      - medium
      - The tree is budgeted at 300 ps below the controller and built from
-       LVT clock cells, and duty-cycle distortion is measured.
+       SLVT clock buffers (``BUFx12f``), and duty-cycle distortion is
+       measured.
      - make clock-check (insertion from the controller and the port, pulse
        widths in ``func`` and ``capture``; run R04)
    * - R14

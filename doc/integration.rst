@@ -10,11 +10,12 @@ The figures of this page come from run R14, release 1.2
 (``runs/r14_release.rst``). ``make signoff`` from an empty build, started
 at commit 3b16451 on 14 threads, built every stage to a routed GDS in
 3 h 27 min. Its ECO stage read hold above the 2 ps trigger in every mode
-(+8.0 ps in ``shift``, +7.9 ps in ``func`` and ``capture``) and copied the
-routed design as ``6_eco``, which the same run signed off with the
-sign-off command and the own checks. ``signoff run --release`` then passed
-on that database. Release 1.1 (R13) was instead signed off on its routed
-design, ``6_final``, in place of an ECO that did not finish. Each figure
+(+8.0 ps in ``shift``, +7.9 ps in ``func`` and ``capture``, both
+estimates) and copied the routed design as ``6_eco``, which the same run
+signed off with the sign-off command and the own checks. ``signoff run
+--release`` then passed on that database. Release 1.1 (R13) was instead
+signed off on its routed design, ``6_final``, in place of an ECO that did
+not finish. Each figure
 stands once, in a table with its run, so that a new run changes one row.
 Runs R05 to R14 share the outline, the pins and the scan chains' lengths.
 
@@ -839,11 +840,13 @@ copies placed side by side at the die's size do not share one bump grid.
 
 Sign-off of R14 judged static IR drop on the routed design, with the
 activity of the bench's workload run in ``func`` at TT and the SRAM power
-of the specification. ``make power-modes`` gave the power and static drop
-of ``shift`` and ``capture`` on R14's database, as
-*Barasat-FLC power and IR drop* describes. The drop is counted from the
-feed points, so the package and bumps are not included. Dynamic drop is not
-measured.
+of the specification, a fixed load per macro and not corner data, so
+every power and drop figure below is an estimate (*Barasat-FLC
+specification*, section "Sign-off figures"). ``make power-modes`` gave
+the power and static drop of ``shift`` and ``capture`` on R14's database,
+as *Barasat-FLC power and IR drop* describes. The drop is counted from
+the feed points, so the package and bumps are not included. Dynamic drop
+is not measured.
 
 .. list-table::
    :header-rows: 1
@@ -954,7 +957,8 @@ was closed by R14.
      - Figure (R14)
      - Reason and state
    * - ECO that has to route
-     - no repair in R14 (hold +7.9 ps, above the 2 ps trigger)
+     - no repair in R14 (hold +7.9 ps, an estimate, above the 2 ps
+       trigger)
      - An ECO route covers the whole die and takes about as long as the
        detailed route (R13E: 2 h 0 min for R13's 117 buffers, with no
        violation). The sign-off command has not run on a database whose

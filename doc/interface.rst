@@ -57,19 +57,26 @@ until it is taken. A flit is 8 beats, and the first beat is marked by
 ``fl_*_first``.
 
 The block may hold ``fl_rx_ready`` low on any beat, and holds it low
-whenever the fabric domain is in reset. A beat with ``fl_rx_first`` high
-starts a new flit. If it comes before the current flit's 8 beats are done,
-or beat 0 arrives without it, the half that it falls in fails its check.
+through a fabric-domain reset, from the edge after ``fl_restart`` rises.
+A beat with ``fl_rx_first`` high starts a new flit. The block counts beats
+from ``fl_rx_first``. A beat with ``fl_rx_first`` before the count reaches
+8 fails the half that it cuts short (half 1 when it follows beat 3) and
+half 0 of the flit that it starts. A beat at count 0 without
+``fl_rx_first`` fails its half 0. The switch must mark every beat 0.
+Both halves have the same CRC form, so a flit cut after exactly four beats
+and followed by a flit without ``fl_rx_first`` is taken as one flit.
 
 The block may hold ``fl_tx_valid`` low between beats of one flit, which it
-does inside a message whose next slot has not arrived yet. The switch may
-hold ``fl_tx_ready`` low on any beat.
+does, for example, inside a message whose next slot has not arrived yet.
+The switch may hold ``fl_tx_ready`` low on any beat.
 
 ``fl_restart`` is high while the fabric domain is in reset and for 16
 ``clk_fl`` cycles after. The switch must drop its downstream retry state,
 restart its downstream flits at sequence 0, and forget upstream flits and
 acknowledges that it holds from before. The block sends its first upstream
-flit as sequence 0 after ``fl_restart`` falls.
+flit as sequence 0 after ``fl_restart`` falls. It starts no upstream flit
+while ``fl_restart`` is high, so no ``fl_tx`` beat moves before it has
+fallen, but ``fl_rx_ready`` may rise while it is still high.
 
 The switch acknowledges upstream flits in the ``A`` field of its downstream
 flits, and sends idle flits to carry the acknowledge when it has no payload
@@ -79,13 +86,14 @@ since the block repeats an unanswered request after 256.
 Link side
 ---------
 
-``phy_tx_valid`` is high on every beat while ``phy_link_up`` is high and
-the link domain is out of reset; idle flits fill the link when nothing
-else is due. A transmit beat moves on a ``clk_lk`` edge where
-``phy_tx_valid`` and ``phy_tx_ready`` are high. The PHY holds
-``phy_tx_ready`` low about one cycle in 65 for its 128b/130b framing.
-A receive beat is present on a ``clk_lk`` edge where ``phy_rx_valid`` is
-high.
+While the link domain is out of reset, ``phy_tx_valid`` follows
+``phy_link_up`` one ``clk_lk`` edge later, and idle flits fill the link
+when nothing else is due. A transmit beat moves on a ``clk_lk`` edge where
+``phy_tx_valid`` and ``phy_tx_ready`` are high, and stays on
+``phy_tx_data`` until it is taken. The PHY holds ``phy_tx_ready`` low
+about one cycle in 65 for its 128b/130b framing, and the block takes any
+pattern of ``phy_tx_ready``. A receive beat is present on a ``clk_lk``
+edge where ``phy_rx_valid`` is high.
 
 When ``phy_link_up`` rises, the first transmit beat taken and the first
 receive beat present each start flit 0 at offset 0. Data flit numbering
@@ -142,9 +150,12 @@ must both be low when ``scan_mode`` changes.
 
 A fast reset input reaches ``fl_restart`` and ``phy_retrain`` on the third
 edge of the domain's clock, through two synchronizer stages and the reset
-register. So with a fast reset input changed while the clocks are stopped,
-one capture (two pulses) leaves those outputs unchanged, and a second
-capture changes them.
+register, and ``fl_rx_ready`` and ``phy_tx_valid`` fall on the edge after.
+The input's release also reaches its domain on the third edge of the
+domain's clock, so ``fl_restart`` falls on the 19th ``clk_fl`` edge after
+the input rises. With a fast reset input changed while the clocks are
+stopped, one capture (two pulses) therefore leaves those outputs
+unchanged, and a second capture changes them.
 
 Register port
 -------------
@@ -159,10 +170,15 @@ raise ``reg_req`` again once ``reg_ack`` is low. An access to a
 ``reg_ack``. An access to a fast-domain register crosses a four-phase
 bridge with two-flop synchronizers, as in *A Flexible Readout Board for
 HEP Experiments* (section 3.2.2), and takes at most 8 ``clk_reg`` cycles.
+Latency counts ``clk_reg`` edges from the one after which ``reg_req`` is
+high to the one after which ``reg_ack`` is high.
 
-``reg_ack`` is low while the register domain is in reset. Reads of an
-unused address return 0, and writes to it or to a read-only register are
-acknowledged and change nothing.
+``rst_reg_n`` reaches the register domain on the third ``clk_reg`` edge,
+and ``reg_ack`` is low from the next edge for as long as the domain is in
+reset. Reads of an unused address return 0, and writes to it or to a
+read-only register are acknowledged and change nothing. An unused address
+in 0x100 to 0x2FC is answered through its domain's bridge, within 8
+cycles, and any other within 3.
 
 Registers
 ---------
@@ -189,12 +205,13 @@ Address  Name                    Access  Domain       Content
                                                       domain out of reset, bit 2 ``phy_link_up``
 0x100    ``DS_FLITS``            RW      ``clk_fl``   downstream payload flits taken (both halves
                                                       passed with sequence ``E``)
-0x104    ``DS_HALF_ERRORS``      RW      ``clk_fl``   downstream halves that failed their check
+0x104    ``DS_HALF_ERRORS``      RW      ``clk_fl``   downstream halves that failed their check, in
+                                                      replay wait only on CRC or framing
 0x108    ``DS_REPLAY_REQUESTS``  RW      ``clk_fl``   entries into downstream replay wait
 0x10C    ``US_FLITS``            RW      ``clk_fl``   new upstream payload flits sent
-0x110    ``US_REPLAYS``          RW      ``clk_fl``   upstream replays started
-0x200    ``LK_TX_DATA_FLITS``    RW      ``clk_lk``   new data flits sent to the device
-0x204    ``LK_RETRIES_SERVED``   RW      ``clk_lk``   retry requests from the device that started a replay
+0x110    ``US_REPLAYS``          RW      ``clk_fl``   upstream replays that resend at least one flit
+0x200    ``LK_TX_DATA_FLITS``    RW      ``clk_lk``   new data flits started toward the device
+0x204    ``LK_RETRIES_SERVED``   RW      ``clk_lk``   retry requests from the device that passed their CRC
 0x208    ``LK_RX_DATA_FLITS``    RW      ``clk_lk``   data flits taken from the device
 0x20C    ``LK_RX_CRC_ERRORS``    RW      ``clk_lk``   flits from the device that failed their CRC
 0x210    ``LK_RETRY_REQUESTS``   RW      ``clk_lk``   entries into link retry wait
@@ -224,7 +241,12 @@ A retry request and a retry acknowledge both due       One link-control flit car
 Acknowledge and credit with a retry request            Every flit carries acknowledge and credit, so a
                                                        link-control flit carries them too, and both are
                                                        taken.
-A replay request while a flit is going out             The replay starts at the next flit boundary.
+A replay request while a flit is going out             A flit whose beat 0 reaches ``fl_tx`` up to eight
+                                                       ``clk_fl`` cycles after the last beat of the half
+                                                       that carries the request was begun before the
+                                                       request was taken and goes out first. The replay
+                                                       or the idle answer follows at the next flit
+                                                       boundary.
 Half 1 passes and half 0 failed                        The acknowledge field is taken, the slots are
                                                        dropped.
 A retry acknowledge outside a retry                    ``incoming`` takes its sequence, later duplicates

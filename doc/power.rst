@@ -9,7 +9,10 @@ other 44 mW. Supply comes from bumps on a 40 um grid for each rail, which
 feed the M9 straps under their 16 um pads (*Barasat-FLC specification*,
 section "Floorplan"). The figures below are those of run R14, release 1.2,
 and come from ``make power-modes`` on its database (see "Reproducing the
-figures"), which also writes them to ``views/power_modes.txt``. R14 has
+figures"), which also writes them to ``views/power_modes.txt``. Every
+power and drop figure on this page is an estimate, since the SRAMs enter
+at a fixed load and their views are typical only (*Barasat-FLC
+specification*, section "Sign-off figures"). R14 has
 1,450 more hold buffers than R13 (67,475 placed cells), and every mode
 draws 0.05 to 0.54 mW more than in R13, all of it in the logic.
 

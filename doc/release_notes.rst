@@ -49,7 +49,9 @@ What changed from release 1.2:
   counters' paths swapped to SLVT for setup. 859 nets routed in 19 min
   with every other net held, 802 of them changed. Sign-off reads setup
   +20.5 ps, hold +6.7 ps in ``shift`` and +7.9 ps in ``func`` and
-  ``capture``.
+  ``capture``. These are estimates, since the worst paths include paths
+  at the SRAM macros, whose views are typical only (*Barasat-FLC
+  specification*, section "Sign-off figures").
 * Pins, outline, LEF, model SDCs, clock trees and the power mesh are
   release 1.2's. ``views/eco1/README.rst`` is the note for the top.
 
@@ -88,11 +90,11 @@ What changed from release 1.1:
   measured to the routed design. R14's ECO sessions read +8.0 ps of hold
   in ``shift`` and +7.9 ps in ``func`` and ``capture``, above the 2 ps
   trigger, so the ECO kept the routed design. Setup is +20.5 ps at
-  sign-off (release 1.1: +7.7 ps).
+  sign-off (release 1.1: +7.7 ps). These are estimates.
 * Hold is +7.9 ps at worst (``func`` and ``capture`` at FF) and +8.0 ps
-  in ``shift`` (release 1.1: +3.4 and +1.5 ps). The design carries 10,883
-  hold buffers, 2,074 on scan links (9,433 and 1,586), the cost of the
-  larger margin, and 67,475 cells (66,025).
+  in ``shift`` (release 1.1: +3.4 and +1.5 ps), estimates. The design
+  carries 10,883 hold buffers, 2,074 on scan links (9,433 and 1,586), the
+  cost of the larger margin, and 67,475 cells (66,025).
 * The ECO's mode sessions estimate the nets of cells that earlier
   sessions changed, and every mode is timed again on the ECO's own
   extraction after a route. The own checks read sign-off's output from
@@ -139,12 +141,12 @@ What changed from release 1.0:
   tree and after global routing, with sign-off's constraints and the clock
   gate views that time ``shift`` as sign-off does. The routed design meets
   hold without an ECO: +1.5 ps at worst (``shift``, FF), +3.4 ps in
-  ``func`` and ``capture`` at FF. It carries 9,433 hold buffers, 1,586 on
-  scan links (release 1.0: 13,193, of which R08's 12,401 had 3,305 on scan
-  links).
+  ``func`` and ``capture`` at FF (estimates). It carries 9,433 hold
+  buffers, 1,586 on scan links (release 1.0: 13,193, of which R08's 12,401
+  had 3,305 on scan links).
 * Worst setup is +7.7 ps (release 1.0: +17.6 ps), static drop 2.05% on
   VDD and 1.79% on VSS (2.14 and 1.84%), power 85.78 mW in ``func`` at TT
-  (84.95), clock slew 37.9 ps (57.5).
+  (84.95), all estimates, and clock slew 37.9 ps (57.5).
 * The outline, pins, scan chains, RTL and constraints are those of
   release 1.0.
 
@@ -194,16 +196,17 @@ What sign-off passed
 
 Setup and hold at every mode (``func``, ``shift``, ``capture``) and corner
 (SS, TT, FF): worst setup +17.6 ps (func and capture at SS), worst hold
-+6.0 ps (FF). Slew, capacitance, clock slew and the clock trees, a buffer
-at every switching port, DRC, LVS and routing, static IR drop (VDD 2.14%,
-VSS 1.84% in func), power (84.95 mW in func at TT), crossings, the
-equivalence of the RTL, the synthesized and the final netlists, netlist
-simulation from random and all-ones starts, the bench with its link-rate
-and latency figures (2.1583 clk_lk per flit each way against 2.2;
-10.276 ns against 13 ns), coverage and mutants, the outline goal (die
-31,750 um2 against 31,800), and the views, which sign-off rebuilt and
-compared (``rebuilt``, 7 of 7 items). The README's table gives every
-figure against its target with its run.
++6.0 ps (FF), both estimates. Slew, capacitance, clock slew and the clock
+trees, a buffer at every switching port, DRC, LVS and routing, static IR
+drop (VDD 2.14%, VSS 1.84% in func, estimates), power (84.95 mW in func
+at TT, an estimate), crossings, the equivalence of the RTL, the
+synthesized and the final netlists, netlist simulation from random and
+all-ones starts, the bench with its link-rate and latency figures
+(2.1583 clk_lk per flit each way against 2.2; 10.276 ns against 13 ns),
+coverage and mutants, the outline goal (die 31,750 um2 against 31,800),
+and the views, which sign-off rebuilt and compared (``rebuilt``, 7 of 7
+items). The README's table gives every figure against its target with
+its run.
 
 What is open
 ------------

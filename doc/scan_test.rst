@@ -88,8 +88,8 @@ gate opens after the second rising edge of the clock that follows the
 fall of ``scan_en``. The third and fourth edges reach the flops as the
 launch and capture pulses, 1.0 ns apart at 1.0 GHz. A fall of
 ``scan_en`` close to the first edge can move both pulses one cycle later.
-After the second pulse the counter shuts the gate until ``scan_en`` has
-been high for three cycles of the clock.
+After the second pulse the counter shuts the gate until the controller
+has sampled ``scan_en`` high on one rising edge of its clock.
 
 A pattern captures one fast domain. The other fast clock is held low from
 before ``scan_en`` falls until after it rises again. Paths between the

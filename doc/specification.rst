@@ -151,6 +151,10 @@ Slot 0 byte   Meaning (link-control flit)
               that follows this flit
 ============  ==========================================================
 
+Slot 0 bytes 3 to 15 of a link-control flit, ``P[2]`` and the slots of an
+idle flit are zero when sent and ignored when received. Bytes 1 and 2 are
+filled whatever byte 0 holds.
+
 On the link the 68-byte flits run back to back on the 32-byte beat, so a
 flit starts at byte offset 0, 4, ..., 28 of a beat, and 8 flits fill 17
 beats. Byte ``j`` of a beat is on bits ``8j+7:8j``, so lane ``n`` carries
@@ -190,7 +194,9 @@ Receiver:
 * A flit of any kind that fails its CRC starts a retry. The receiver drops
   every flit but a passing link-control flit, and sends a retry request
   for ``expected`` at once and again every 256 ``clk_lk`` cycles until a
-  retry acknowledge arrives. The block counts such entries in
+  retry acknowledge arrives. A request that was due before the retry
+  acknowledge arrived still goes out at the next flit start, with the
+  current ``expected``. The block counts such entries in
   ``LK_RETRY_REQUESTS``.
 * A flit that fails during a retry sends no new request at once. The
   request repeats on its 256-cycle timer.
@@ -219,14 +225,17 @@ Downstream receive:
   ``E``. Idle flits are checked too, and their slots are ignored.
 * When both halves of a payload flit pass, ``E`` steps by one.
 * A failing half discards its own slots and those of every later half
-  until the replay. The block enters replay wait and sets the replay
-  request in the next upstream flit, with acknowledge sequence ``E``. It
-  repeats the request every 256 ``clk_fl`` cycles until half 0 of flit
-  ``E`` passes.
-* In replay wait, halves of flits with another sequence are dropped. A
-  failure in replay wait raises no new request at once. An idle flit that
-  answers the request does not end replay wait, so the request repeats
-  every 256 cycles until half 0 of flit ``E`` passes.
+  until the replay. A half 0 of flit ``E`` that starts within three
+  ``clk_fl`` cycles after the last beat of the half whose failure began
+  replay wait is dropped as well. The block enters replay wait and sets
+  the replay request in the next upstream flit, with acknowledge sequence
+  ``E``. It repeats the request every 256 ``clk_fl`` cycles until half 0
+  of flit ``E`` passes.
+* In replay wait, halves of every flit but flit ``E`` are dropped, and
+  ``DS_HALF_ERRORS`` counts them only when they fail their CRC or
+  framing. A failure in replay wait raises no new request at once. An
+  idle flit that answers the request does not end replay wait, so the
+  request repeats every 256 cycles until half 0 of flit ``E`` passes.
 * The acknowledge field of every downstream flit whose half 1 passes is
   taken, in replay wait too.
 
@@ -236,22 +245,34 @@ Upstream transmit:
   acknowledged and passed by any replay under way. A new payload flit
   waits while it is full.
 * A replay request that passes its check resends every stored flit from
-  its sequence on, starting at the next flit boundary. A request during a
-  replay starts it again. A request with nothing stored from its sequence
-  on is answered with an idle flit, so the acknowledge that it carries is
-  repeated. Such an answer keeps the idle flit spacing of 16 cycles. The
-  switch answers the block's requests the same way.
+  its sequence on, starting at the next flit boundary. A flit whose beat 0
+  reaches ``fl_tx`` up to eight ``clk_fl`` cycles after the last beat of
+  the half that carries a replay request was begun before the request was
+  taken and goes out first, and the replay or the idle answer follows at
+  the next flit boundary. A request during a replay starts it again. A
+  request with nothing stored from its sequence on is answered with an
+  idle flit, so the acknowledge that it carries is repeated. Such an
+  answer keeps the idle flit spacing of 16 cycles. The switch answers the
+  block's requests the same way.
 * Every upstream flit carries acknowledge valid, acknowledge sequence
   ``E``, and the replay request bit while one is due. The acknowledge
-  field and half 1's CRC are written as the flit leaves, so a replayed
-  flit carries current values.
+  field and half 1's CRC are taken when the block forms beat 7, up to
+  three beats before ``fl_tx`` offers it, and not updated while
+  ``fl_tx_ready`` holds the flit, so a replayed flit carries current
+  values.
 * With no payload flit to send, the block sends an idle flit when a replay
   request is due, or when ``E`` has moved since the last flit it sent, at
-  most one idle flit in 16 ``clk_fl`` cycles.
+  most one idle flit in 16 ``clk_fl`` cycles. That spacing is counted
+  where the block forms its flits, so ``fl_tx_ready`` stalls can bring two
+  idle flits closer at ``fl_tx``.
 * A payload flit is sent only when the message queue holds at least one
-  message. Its slots are filled from the queue in order. At a message
-  boundary with the queue empty, the rest of the flit is padded. Inside a
-  message, the flit waits for the next slot, with ``fl_tx_valid`` low.
+  message. A payload flit also starts on the rest of a message that the
+  previous flit left open. Its slots are filled from the queue in order.
+  At a message boundary with the queue empty, the rest of the flit is
+  padded. The queue is judged when a beat is formed, so a new flit whose
+  first beat was formed before a replay or a full retry buffer held it
+  back keeps that padding. Inside a message, the flit waits for the next
+  slot, with ``fl_tx_valid`` low.
 
 The switch, for its part, sends acknowledges for upstream flits in its
 downstream flits, sending idle flits to carry them when it has no payload.
@@ -359,7 +380,10 @@ of it.
 Downstream latency. From the last beat of a half at ``fl_rx_data`` to the
 first beat of the 68-byte flit that completes the first message ending in
 that half, at ``phy_tx_data``, the bound is 7 ``clk_fl`` plus 6 ``clk_lk``
-cycles (13 ns at 1.0 GHz), without contention.
+cycles (13 ns at 1.0 GHz), without contention. The bound counts from the
+start of the ``clk_fl`` cycle in which the half's last beat is on
+``fl_rx_data`` to the ``clk_lk`` edge after which the flit's first beat is
+on ``phy_tx_data``.
 
 ==========  =======  ========================================================
 Domain      Cycles   Stage
@@ -395,8 +419,8 @@ Unit                      Function
                           ``clk_fl`` cycle, a Gray pointer pair per bank
 ``us_pack``               15 slots into 8 beats and the flit header
 ``us_retry``              256-byte retry buffer, replay on request
-``us_half_crc_gen``       acknowledge field and CRC-48 of each half as the
-                          flit leaves
+``us_half_crc_gen``       acknowledge field and CRC-48 of each half as its
+                          beats are formed
 ``us_fl_tx``              ``fl_tx`` output register, valid/ready
 ========================  ====================================================
 
@@ -449,11 +473,16 @@ Either fast reset (``rst_fl_n`` or ``rst_lk_n``) resets both fast
 domains whole, because the retry and queue state spans them. Each fast
 domain synchronizes both fast resets and is held in reset while either is
 asserted. While in reset, the block raises ``fl_restart`` toward the
-switch and ``phy_retrain`` toward the PHY. After the reset the fabric
-stream restarts at sequence zero, and the link is trained again before
-``phy_link_up`` rises. ``rst_reg_n`` resets only the register port and the
-``clk_reg`` side of the two register bridges. An access in flight is then
-dropped without an acknowledge.
+switch and ``phy_retrain`` toward the PHY. A fast reset input reaches
+them on the third edge of the domain's clock, and ``fl_rx_ready`` and
+``phy_tx_valid`` fall on the edge after ``fl_restart`` and ``phy_retrain``
+rise. The input's release also reaches its domain on the third edge of
+the domain's clock, so ``fl_restart`` falls on the 19th ``clk_fl`` edge
+after the input rises. After the reset the fabric stream restarts at
+sequence zero, and the link is trained again before ``phy_link_up``
+rises. ``rst_reg_n`` resets only the register port and the ``clk_reg``
+side of the two register bridges. An access in flight is then dropped
+without an acknowledge.
 
 =============  =====================================================
 Reset          Minimum assertion
@@ -770,15 +799,29 @@ target, which is the rule by which the design is signed off. It gives
 against this specification's limits: 2.1583 clk_lk per flit each way
 (limit 2.2), a worst downstream latency of 10.276 ns (7 clk_fl + 6
 clk_lk, 13 ns), worst setup +20.5 ps and worst hold +7.9 ps over
-``func``, ``shift`` and ``capture`` at SS, TT and FF, static drop of
-2.06% on VDD and 1.80% on VSS in ``func`` (2.5%), a die of 31,750 um2
-(31,800), within ``clk_fl`` a skew of 48.7 ps at SS (80) and 384.0 ps
-from the port (420), and every cell within 12.42 um of a tap (30). The
-README gives every figure with its run.
+``func``, ``shift`` and ``capture`` at SS, TT and FF (estimates), static
+drop of 2.06% on VDD and 1.80% on VSS in ``func`` (2.5%, estimates), a
+die of 31,750 um2 (31,800), within ``clk_fl`` a skew of 48.7 ps at SS
+(80) and 384.0 ps from the port (420), and every cell within 12.42 um of
+a tap (30). The README gives every figure with its run.
 
 ECO 1 (release 1.3, the level ``barasat_flc-eco1``) is not signed off.
 Run R15K, the ECO on R14's kept build at commit 2b33698, gives the same
-link rates and latency, setup +20.5 ps and hold +6.7 ps, the same drop
-and die, a ``clk_fl`` skew of 48.8 ps and 384.1 ps from the port, but
-fails the sign-off command's ``drc``, ``routing`` and ``equiv`` checks.
-Run R15, both levels from an empty build, is still to be made.
+link rates and latency, setup +20.5 ps and hold +6.7 ps (estimates), the
+same drop and die, a ``clk_fl`` skew of 48.8 ps and 384.1 ps from the
+port, but fails the sign-off command's ``drc``, ``routing`` and ``equiv``
+checks. Run R15, both levels from an empty build, is still to be made.
+
+The SRAM macros have Liberty views at TT (``tt_1.0_25.0``) only, and the
+flow and sign-off read the same views at SS and at FF. At those corners
+the macros' clock-to-output is typical, with their cell delays derated by
+0.90 early and 1.10 late in all three mode constraints, in place of the
+0.95 and 1.05 of the other cells. We allow that 10% for the missing SS and
+FF data. It is not corner data, and it does not reach the macros' own
+setup and hold checks, which stay typical (50 ps of setup and of hold at
+every macro input). Power and IR drop take each macro at the fixed load
+of the sign-off limits (2.0 mW for a 1R1W macro, 1.5 mW for a
+single-port one, 42 mW in all), in place of the views' internal and
+leakage power, which the flow removes. The worst setup and hold figures
+include paths at the macros, so they are estimates, and so are the power
+and IR drop figures.
