@@ -60,10 +60,13 @@ Plan findings
    * - R6
      - Verified messages waited behind an unverified slot in their buffer.
      - high
-     - Close-and-pad sends a buffer whose slots are all verified and end at
-       a message boundary while the backlog is low.
+     - While the backlog is low, a body leaves padded with the verified
+       slots from the ring's head up to the last message end among its
+       four, and the slots after it start the next body.
      - bench +test=latency (15 one-slot messages per flit, single messages
-       on an idle link)
+       on an idle link, a message sharing its 68-byte flit with slots of
+       the next half, that half failing, the switch pausing inside the
+       next message)
    * - R7
      - The latency budget had no room for the flit boundary, the bypass or
        the synchronizer phase.
@@ -487,9 +490,10 @@ Plan findings
      - The padding rule held a verified message back behind a flit that was
        not yet sent.
      - medium
-     - Close-and-pad applies while at most one flit is unsent and the
-       message queue is empty.
-     - bench +test=latency
+     - Padding applies while at most five flits are unsent, which covers
+       a padded body's way to the link, and the message queue is empty.
+     - bench +test=latency (end of a burst: no idle flit before the flit
+       of the last message)
 
 Model findings
 --------------

@@ -289,9 +289,9 @@ Unit                      Function
                           cycle after the half's last beat
 ``ds_unpack``             slot extraction at fixed places, message parse
                           (up to two slots a cycle)
-``ds_repack``             ring of 68-byte assembly buffers filled with
-                          unverified slots, one checkpoint per unverified
-                          half, one-cycle cancel
+``ds_repack``             ring of slots filled before their half is
+                          checked, 68-byte bodies from its head, one
+                          checkpoint per unverified half, one-cycle cancel
 ``ds_rollback``           rollback log: per half, the first slot not yet
                           forwarded and the message state there
 ``ds_msg_queue``          queue of verified 68-byte flit bodies, flop bypass
@@ -305,36 +305,46 @@ Unit                      Function
 ========================  ====================================================
 
 Speculative packing. Slots leave ``ds_unpack`` straight from the input
-register and are placed into a ring of ``2*SPEC_HALVES`` assembly buffers
-of four slots each before their half is checked. ``SPEC_HALVES`` is 3 (the
-plan allows 2 to 4). At the first slot of each half the packer records a
-checkpoint: ring position and message state (data slots still owed by the
-message in progress). A slot is verified when its half passes.
+register and are placed into a ring of ``8*SPEC_HALVES`` slots before
+their half is checked. ``SPEC_HALVES`` is 3 (the plan allows 2 to 4), so
+the ring holds 24 slots. At the first slot of each half the packer records
+a checkpoint: ring position and message state (data slots still owed by
+the message in progress). A slot is verified when its half passes, and
+each slot also keeps a flag that tells whether a message ends with it.
 
-A buffer leaves the ring when its four slots are verified. It also leaves,
-padded with empty slots, when its filled slots are all verified, they end
-at a message boundary, and the link backlog is low: the 68-byte retry
-buffer holds at most one flit not yet sent, as seen in ``clk_fl``, and the
-message queue is empty. Slots that arrive in the cycle that such a buffer
-leaves go to the next buffer. So a verified message never waits behind an
-unverified slot while the link idles, and under load the flits stay full.
-
-The checkpoint is taken when the half's first slot is placed, not at its
-first beat, so it never points into a buffer that has already left.
+A 68-byte flit body is the four slots from the ring's head. It leaves when
+all four are verified. It also leaves, padded with empty slots, when the
+link backlog is low and the slots from the head up to one that ends a
+message are verified. The link backlog is low when the 68-byte retry
+buffer holds at most five flits not yet sent, as seen in ``clk_fl``, and
+the message queue is empty. Such a body takes the verified slots up to the
+last message end among the four, and the head moves on by the slots taken,
+so the slots after it (unverified, or of a message not yet complete) start
+the next body. For example, with a message of two slots followed by the
+header and first data slot of a longer message, the first body carries the
+two slots and two empty ones as soon as their half passes, and the longer
+message starts the next body. A padded body needs about three ``clk_fl``
+and four ``clk_lk`` cycles to reach the link, and the count of unsent
+flits is seen a few cycles late, so five flits keep the link busy until
+it arrives. So a verified message never waits behind an unverified slot or
+an unfinished message while the link idles, and under load, when the
+backlog stays above five flits, the flits stay full.
 
 Slot storage. A placed slot is written into its slot register one cycle
 after placement. In the cycle of placement it is loaded into one of two
-staging registers by slot parity. Every buffer starts at an even slot, so
-the two slots placed in one cycle never share a parity. In the next cycle
-the slot register loads from that staging register alone, with its own
-enable. While a slot waits in staging, the head body takes it from there,
-so a buffer still leaves in the cycle after its last slot is placed and the
+staging registers by slot parity. The two slots placed in one cycle are
+neighbours, so they never share a parity. In the next cycle the slot
+register loads from that staging register alone, with its own enable.
+While a slot waits in staging, the head body takes it from there, so a
+body still leaves in the cycle after its last slot is placed and the
 packer's outputs keep their cycle timing. The unpacker's steering (beat
 number, message state, ring position) thus ends at the 256 staging bits
 and never reaches the 3,072 slot bits, which have no logic in front of
-their data pins. The body multiplexer is steered by one registered select
-per slot and one per lane for staging, each loaded from the ring's next
-state, so the head pointer drives only the ring logic.
+their data pins. Slot ``q`` sits in lane ``q`` mod 4 of the raw body,
+which is steered by one registered select per slot and one per lane for
+staging, each loaded from the ring's next state. The raw body is then
+turned by the head's lane, so the head slot comes first, and lanes after
+the slots taken are cleared.
 
 =================================  ==========  ===============================
 Register                           Bits        Loaded
@@ -347,11 +357,13 @@ Register                           Bits        Loaded
 ``slot_data``                      24 x 128    from staging, one cycle after
                                                placement
 ``body_from_slot``                 24          every cycle, set for each slot
-                                               of the next head that is
-                                               stored and not being placed
+                                               of the next head's four that
+                                               is stored and not being placed
 ``body_from_staging``              4           every cycle, set for each lane
-                                               of the next head that is being
-                                               placed
+                                               of the next head's four that
+                                               is being placed
+``ends``                           24          when slots are placed, set
+                                               for a slot that ends a message
 =================================  ==========  ===============================
 
 A failing verdict restores the failed half's checkpoint in one cycle:
@@ -391,7 +403,7 @@ Domain      Cycles   Stage
 ``clk_fl``  1        input register
 ``clk_fl``  2        verdict register; the beat's slots are placed straight
                      from the input register
-``clk_fl``  3        buffer leaves the ring into CRC-16 stage 1
+``clk_fl``  3        body leaves the ring into CRC-16 stage 1
 ``clk_fl``  4        CRC-16 stage 2
 ``clk_fl``  5        retry buffer write, with its Gray write pointer on the
                      same edge
