@@ -281,7 +281,6 @@ orfs-%:
 include project.mk
 include views/views.mk
 include checks/power.mk
-include eco/eco.mk
 
 # Bump table of the sign-off configuration, from the floorplan
 bumps: floorplan

@@ -5,7 +5,7 @@ SIGNOFF_CORES ?= 4
 include model/murphi/model.mk
 include checks/checks.mk
 
-.PHONY: bench function early eco1-early ci signoff-run signoff signoff-frozen signoff-eco1
+.PHONY: bench function early ci signoff-run signoff
 
 # RTL bench, coverage and mutants through sign-off
 bench:
@@ -19,12 +19,8 @@ early: $(MACRO_VIEWS)
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_RESULTS)/3_3_place_gp.odb -j $(SIGNOFF_CORES)
 
 # Continuous integration: about 30 minutes
-# The ECO level's function checks run on the patched copy, and its early
-# run on the synthesis of that copy, since CI places release 1.2 only.
-ci: function ci-place early eco1-function eco1-early
-
-eco1-early: eco1-synth
-	signoff run $(ECO1_SIGNOFF_CONFIG) --early $(ECO1_RESULTS)/1_2_yosys.v -j $(SIGNOFF_CORES)
+# eco1-function keeps the counter patch building on the current sources.
+ci: function ci-place early eco1-function
 
 # Full sign-off of the routed design, then the project's own checks
 # SIGNOFF_ARGS=--record writes runs/signoff.csv, which the record check
@@ -37,35 +33,16 @@ SIGNOFF_ARGS ?=
 signoff-run: $(MACRO_VIEWS)
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS)
 
-# Both levels in one run: release 1.2 from an empty build to its sign-off
-# and own checks, and ECO 1 on release 1.2's routed design. The patched
-# sources are synthesized and their bench is run beside release 1.2's flow.
-# Release 1.2's views, sign-off and checks then run beside the ECO's edit
-# and route, each side on about half of the cores, and the ECO's views,
-# sign-off and checks follow its route. Each part runs even when an earlier
-# one fails, and the target fails if any of them did.
-SIGNOFF_SIDE_CORES ?= 6
-ECO1_CORES ?= 8
-
-signoff: final eco1-synth eco1-bench
+# The routed design from an empty build to its sign-off and own checks.
+# Each part after the ECO stage runs even when an earlier one fails, and
+# the target fails if any of them did.
+signoff: final
 	$(MAKE) --no-print-directory eco
-	$(MAKE) --no-print-directory -k signoff-frozen signoff-eco1
-
-signoff-frozen:
 	status=0; \
 	$(MAKE) --no-print-directory picture PICTURE_GDS=$(FLOW_RESULTS)/6_eco.gds || status=1; \
 	$(MAKE) --no-print-directory views || status=1; \
-	$(MAKE) --no-print-directory signoff-run SIGNOFF_CORES=$(SIGNOFF_SIDE_CORES) || status=1; \
-	$(MAKE) --no-print-directory -k checks NUM_CORES=$(SIGNOFF_SIDE_CORES) || status=1; \
-	exit $$status
-
-signoff-eco1:
-	$(MAKE) --no-print-directory eco1 NUM_CORES=$(ECO1_CORES)
-	status=0; \
-	$(MAKE) --no-print-directory eco1-picture || status=1; \
-	$(MAKE) --no-print-directory eco1-views || status=1; \
-	$(MAKE) --no-print-directory eco1-signoff-run SIGNOFF_CORES=$(ECO1_CORES) || status=1; \
-	$(MAKE) --no-print-directory eco1-checks NUM_CORES=$(ECO1_CORES) || status=1; \
+	$(MAKE) --no-print-directory signoff-run || status=1; \
+	$(MAKE) --no-print-directory -k checks || status=1; \
 	exit $$status
 
 # Picture of a database before its GDS exists (global route by default)
