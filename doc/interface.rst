@@ -74,9 +74,11 @@ The switch may hold ``fl_tx_ready`` low on any beat.
 ``clk_fl`` cycles after. The switch must drop its downstream retry state,
 restart its downstream flits at sequence 0, and forget upstream flits and
 acknowledges that it holds from before. The block sends its first upstream
-flit as sequence 0 after ``fl_restart`` falls. It starts no upstream flit
-while ``fl_restart`` is high, so no ``fl_tx`` beat moves before it has
-fallen, but ``fl_rx_ready`` may rise while it is still high.
+flit as sequence 0 after ``fl_restart`` falls. ``fl_tx_valid`` is low
+while ``fl_restart`` is high, from its first edge on, and no upstream flit
+starts before it falls. ``fl_rx_ready`` may rise while it is still high,
+and flits that the switch sends then are taken and acknowledged after it
+falls.
 
 The switch acknowledges upstream flits in the ``A`` field of its downstream
 flits, and sends idle flits to carry the acknowledge when it has no payload

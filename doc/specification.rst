@@ -490,9 +490,9 @@ them on the third edge of the domain's clock, and ``fl_rx_ready`` and
 ``phy_tx_valid`` fall on the edge after ``fl_restart`` and ``phy_retrain``
 rise. The input's release also reaches its domain on the third edge of
 the domain's clock, so ``fl_restart`` falls on the 19th ``clk_fl`` edge
-after the input rises. After the reset the fabric stream restarts at
-sequence zero, and the link is trained again before ``phy_link_up``
-rises. ``rst_reg_n`` resets only the register port and the ``clk_reg``
+after the input rises. ``fl_tx_valid`` is low while ``fl_restart`` is
+high, and the fabric stream restarts at sequence zero after it falls. The
+link is trained again before ``phy_link_up`` rises. ``rst_reg_n`` resets only the register port and the ``clk_reg``
 side of the two register bridges. An access in flight is then dropped
 without an acknowledge.
 
