@@ -30,6 +30,11 @@ set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
+# The macros have typical views only, read at both corners, so their cell
+# delays carry 10% more each way as the plan's allowance for the missing
+# SS and FF data. The allowance is not corner data and does not reach the
+# macros' own setup and hold checks, which stay typical: figures on paths
+# through a macro are estimates.
 set sram_cells [get_lib_cells {*/fakeregfile_128x64 */fakeregfile_64x64 */fakeram_256x64}]
 set_timing_derate -early 0.90 -cell_delay $sram_cells
 set_timing_derate -late 1.10 -cell_delay $sram_cells
