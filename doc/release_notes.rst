@@ -1,18 +1,63 @@
 Barasat-FLC release notes
 =========================
 
-Release 1.3 (ECO 1)
--------------------
+Release 1.3
+-----------
 
-Release 1.3 is ECO 1 on release 1.2's routed design, the sign-off level
+Release 1.3 is release 1.2's design with two repairs, laid out again from
+an empty build in run R16 (``runs/r16_release.rst``), which began at
+commit 8b1998d. On it the sign-off command read ``SIGNOFF PASS barasat_flc: 29 passed; not applicable:
+frozen, antenna, levels, faults, record``
+(``runs/r16_signoff.txt``), and every own check passed (clock-check, occ-sim, scan-sim
+and capture-sim on ``6_eco.v``, xcheck, vt-share, scan-en-check,
+model-check). The run was made stage by stage, not as one ``make
+signoff``, with its views committed before the sign-off step (01874ba),
+and ``--release`` was not run on it.
+
+What changed from release 1.2:
+
+* The downstream packer's ring is a run of 24 slots with a head slot. A
+  68-byte body is the four slots from the head. It leaves when all four
+  are verified, or, while at most five flits are unsent and the message
+  queue is empty, padded with the verified slots up to the last message
+  end among them, and the slots after it start the next body. In release
+  1.2 a partly filled buffer left only when every filled slot was
+  verified and the last ended a message, and only with at most one flit
+  unsent. So a verified message waited behind slots of a later half or
+  of an unfinished message (up to 14.9 ns, 35 ns with that half failing,
+  and 411 ns with the switch pausing inside the next message), and 3 or
+  4 idle flits went out before the last flit of a burst.
+* No upstream beat moves while ``fl_restart`` is high: no flit starts
+  before it falls, and ``fl_tx_valid`` is low from its first edge. In
+  release 1.2 the idle flit that acknowledged an early flit 0 moved on
+  the edge on which ``fl_restart`` fell, and a beat moved on the first
+  edge of every reset.
+* The bench's ``latency`` and ``resets`` runs hold these cases, and the
+  switch model fails any ``fl_tx`` beat that moves while ``fl_restart``
+  is high. Release 1.2 fails both. The latency probe now starts where the
+  specification's bound does, and the figure covers every case: 12.964
+  ns against 13 ns, set by the second flit of a five-slot message.
+* The packer adds about 2,300 cells (51,748 synthesized, release 1.2
+  49,407). The routed design reads setup +17.0 ps (a path to a message
+  queue SRAM) and hold +2.5 ps at FF in every mode, above the ECO's 2 ps
+  trigger, so nothing was repaired after the route. Static drop is
+  2.04% and power 92.4 mW in ``func`` at TT. These are estimates, since
+  the SRAM views are typical only (*Barasat-FLC specification*, section
+  "Sign-off figures"). Outline, pins, floorplan and constraints are
+  release 1.2's.
+* ECO 1 (the saturating counters) is not in this release. Its layout
+  scripts stay in ``eco/`` and run at commit 550e8be.
+
+ECO 1 (not released)
+--------------------
+
+ECO 1 was made on release 1.2's routed design, the sign-off level
 ``barasat_flc-eco1`` (``signoff/barasat_flc_eco1.toml``). Every event
 counter stops at ``32'hFFFF_FFFF`` and holds there until it is written or
 its domain is reset, where release 1.2 wraps to 0. A write still sets a
-counter, and a write in the cycle of an event still wins. Release 1.2
-stays as it is: its RTL, testbench, model and flow are locked, and ``make
-signoff`` builds it again and signs it off as ``barasat_flc``.
+counter, and a write in the cycle of an event still wins.
 
-Release 1.3 is not made yet. Run R15K (``runs/r15k_eco1.rst``) made the
+ECO 1 is not part of any release. Its layout steps run at commit 550e8be. Run R15K (``runs/r15k_eco1.rst``) made the
 ECO with ``make eco1`` on release 1.2's build of run R14, kept under
 ``/var/cache``, whose flow inputs hash as the committed ones, at commit
 2b33698. Its sign-off read ``SIGNOFF FAIL barasat_flc-eco1: 28 passed;
@@ -34,8 +79,7 @@ failures stand as pending rows:
   algebraic normal forms instead and proves 2,093 of their 2,098
   registers equal, with 5 undecided and none differing.
 
-Run R15, ``make signoff`` from an empty build giving both levels in one
-run, and ``--release`` on both, are still to be made.
+Run R15, ``make signoff`` giving both levels in one run, was not made.
 
 What changed from release 1.2:
 

@@ -804,25 +804,22 @@ Signals use M2 to M7, and M8 and M9 carry only power.
 Sign-off figures
 ----------------
 
-Run R14, release 1.2 (``make signoff`` from an empty build, started at
-commit 3b16451 with the views of bb8bdd4), reads ``SIGNOFF PASS`` from
-the sign-off command and passes every own check, all in one run of the
-target, which is the rule by which the design is signed off. It gives
+Run R16, release 1.3 (every stage from an empty build at commit 8b1998d,
+with its own views committed before its sign-off step), reads ``SIGNOFF
+PASS`` from the sign-off command and passes every own check. It gives
 against this specification's limits: 2.1583 clk_lk per flit each way
-(limit 2.2), a worst downstream latency of 10.276 ns (7 clk_fl + 6
-clk_lk, 13 ns), worst setup +20.5 ps and worst hold +7.9 ps over
+(limit 2.2), a worst downstream latency of 12.964 ns (7 clk_fl + 6
+clk_lk, 13 ns), worst setup +17.0 ps and worst hold +2.5 ps over
 ``func``, ``shift`` and ``capture`` at SS, TT and FF (estimates), static
-drop of 2.06% on VDD and 1.80% on VSS in ``func`` (2.5%, estimates), a
-die of 31,750 um2 (31,800), within ``clk_fl`` a skew of 48.7 ps at SS
-(80) and 384.0 ps from the port (420), and every cell within 12.42 um of
-a tap (30). The README gives every figure with its run.
+drop of 2.04% on VDD and 1.82% on VSS in ``func`` (2.5%, estimates), a
+die of 31,750 um2 (31,800), within ``clk_fl`` a skew of 62.3 ps at SS
+(80) and 407.6 ps from the port (420), and every cell within 12.42 um of
+a tap (30). The README gives every figure with its run, and those of
+release 1.2 (run R14).
 
-ECO 1 (release 1.3, the level ``barasat_flc-eco1``) is not signed off.
-Run R15K, the ECO on R14's kept build at commit 2b33698, gives the same
-link rates and latency, setup +20.5 ps and hold +6.7 ps (estimates), the
-same drop and die, a ``clk_fl`` skew of 48.8 ps and 384.1 ps from the
-port, but fails the sign-off command's ``drc``, ``routing`` and ``equiv``
-checks. Run R15, both levels from an empty build, is still to be made.
+ECO 1 (the saturating counters, level ``barasat_flc-eco1``) was made on
+release 1.2's routed design and is not signed off. Its layout steps run
+at commit 550e8be.
 
 The SRAM macros have Liberty views at TT (``tt_1.0_25.0``) only, and the
 flow and sign-off read the same views at SS and at FF. At those corners

@@ -243,3 +243,19 @@ of the fast and slow corners. Each run has its record beside this file.
      - 
      - 
      - r15h_route_repair.rst
+   * - R16
+     - a962264 (first try, stopped at global route); 8b1998d (every
+       stage from an empty build on 14 threads); 01874ba (views)
+     - release 1.3: first try read setup -175.1 ps before the global
+       route's repair at the message queue SRAMs and was stopped; the
+       second read -111.4 ps before and +41.1 ps after, no overflow;
+       detailed route 0 violations in 2 h 49 min; ECO stage kept the
+       routed design; ``SIGNOFF PASS``, 29 checks; every own check
+       passes
+     - +17.0 (func and capture SS)
+     - 0
+     - +2.5 (every mode at FF)
+     - 0
+     - 0 (69 windows)
+     - 51,748 synthesized, 11,513 hold; cell area 10,634 (sign-off)
+     - r16_release.rst
