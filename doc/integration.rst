@@ -7,7 +7,10 @@ The switch places sixteen copies, one for each downstream port. This page
 gives what the chip needs to place, connect, time, power and test a copy.
 
 The figures of this page come from run R14, release 1.2
-(``runs/r14_release.rst``). ``make signoff`` from an empty build, started
+(``runs/r14_release.rst``), and were not remade for release 1.3 (run
+R16), whose outline, pins and LEF are unchanged and
+whose main figures the README gives (hold +2.5 ps and setup +17.0 ps,
+estimates, 92.4 mW in ``func``). ``make signoff`` from an empty build, started
 at commit 3b16451 on 14 threads, built every stage to a routed GDS in
 3 h 27 min. Its ECO stage read hold above the 2 ps trigger in every mode
 (+8.0 ps in ``shift``, +7.9 ps in ``func`` and ``capture``, both
@@ -893,13 +896,8 @@ The top sees each copy through an abstract and Liberty timing models, and
 gets the layout, netlists and parasitics for its own checks. The list of
 views and the model's known differences from the flat block are given in
 *Hand-off views of barasat_flc*, sections "Timing models" and "Abstract".
-The views committed now are those of run R13G, written by ``make views``
-from its routed database (``6_eco.odb``) and committed at bb8bdd4, during
-R14's detailed route. R14's routed database equals R13G's to the byte, and
-R14's own ``make views`` on its ``6_eco.odb`` built files identical to the
-committed ones, which its sign-off then rebuilt and compared. Release 1.1
-carried R13's views (``6_final.odb``, committed at 7ceb74e), from which
-the models differ by up to 0.6%, while the abstract is unchanged.
+The views committed now are those of run R16 (commit 01874ba), which
+R16's sign-off rebuilt and compared.
 
 ``make views`` writes every view from the final database of one routed run
 under ``build/handoff``, and ``make views-update`` copies the timing models,

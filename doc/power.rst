@@ -7,8 +7,9 @@ Barasat-FLC draws about 86 mW in ``func`` at TT (0.7 V, 25 C), of which
 Liberty views carry no power. The logic, clock trees included, takes the
 other 44 mW. Supply comes from bumps on a 40 um grid for each rail, which
 feed the M9 straps under their 16 um pads (*Barasat-FLC specification*,
-section "Floorplan"). The figures below are those of run R14, release 1.2,
-and come from ``make power-modes`` on its database (see "Reproducing the
+section "Floorplan"). The figures below are those of run R14, release 1.2, and were not
+remade for release 1.3, whose sign-off reads 92.4 mW in ``func`` at TT
+(run R16). They come from ``make power-modes`` on its database (see "Reproducing the
 figures"), which also writes them to ``views/power_modes.txt``. Every
 power and drop figure on this page is an estimate, since the SRAMs enter
 at a fixed load and their views are typical only (*Barasat-FLC
