@@ -2,7 +2,8 @@ Barasat-FLC scan test
 =====================
 
 Every flop of Barasat-FLC outside the two clock controllers is a scan flop
-(``SDFHx1`` to ``SDFHx3``), 11,905 in runs R08 to R14. The flow stitches them
+(``SDFHx1`` to ``SDFHx3``), 11,962 in run R16 (11,905 in runs R08 to
+R14). The flow stitches them
 into 16 chains from ``scan_in[i]`` to ``scan_out[i]``, and each chain holds the
 flops of one clock domain only. The fast domains are captured at speed,
 one domain per pattern, by their on-chip clock controllers (``u_occ_fl``,
@@ -14,25 +15,24 @@ Chains
 
 ``make chain-map`` writes the chain map that sits beside this page. It
 gives each chain's ports, domain, clock and length, and its flops in order
-from ``scan_in`` with the inverters of every hop. The map of R14, made by
-``make chain-map`` from its ``6_eco.v``, equals R13's line for line (R13's
-came from its ``6_final.v``). It reads:
+from ``scan_in`` with the inverters of every hop. The map of R16, made by
+``make chain-map`` from its ``6_eco.v``, reads:
 
 ===========  ========  ===========  ======  ===============
 Chains       Domain    Clock        Flops   Flops a chain
 ===========  ========  ===========  ======  ===============
 0 to 4       link      ``clk_lk``   3,842   768 or 769
 5            register  ``clk_reg``  160     160
-6 to 15      fabric    ``clk_fl``   7,903   790 or 791
+6 to 15      fabric    ``clk_fl``   7,960   796
 ===========  ========  ===========  ======  ===============
 
-In R05 the register chain was chain 6, and the fabric chains held 759 or
-760 flops.
+In R14 the fabric chains held 790 or 791 flops (7,903), and in R05 the
+register chain was chain 6 and the fabric chains held 759 or 760.
 
 The SDFH flops have only a QN output, so every flop inverts the bit it
-shifts. No chain of R14 has an inverter between flops, so a bit comes out
+shifts. No chain of R16 has an inverter between flops, so a bit comes out
 of a chain inverted when the chain's length is odd. The longest chain sets
-the shift length at 791 cycles. A shorter chain gets padding bits first,
+the shift length at 796 cycles. A shorter chain gets padding bits first,
 and they fall out of its end. The controller flops (two-flop
 synchronizers for ``scan_en`` and ``scan_mode`` and the pulse counter,
 six flops each) are plain flops and stay off the chains, because shifting
@@ -68,7 +68,7 @@ Shift
 ``scan_clk`` runs at 100 MHz with a 50% duty cycle. The tester changes
 ``scan_in`` 1 ns after the falling edge of ``scan_clk`` and strobes
 ``scan_out`` 1 ns before the rising edge. ``scan_en`` changes only while
-``scan_clk`` is low. A load takes 791 cycles (7.91 us), and the unload of
+``scan_clk`` is low. A load takes 796 cycles (7.96 us), and the unload of
 one pattern is the load of the next. The last flop of every chain is on
 ``scan_out`` as soon as ``scan_en`` rises, so the first strobe comes
 before the first rising edge of the unload.
@@ -111,11 +111,11 @@ Step     ``scan_en``  ``scan_clk``  ``clk_fl``         ``clk_lk``   Length
 Setup    0            low           running            running      at least four cycles of both
                                                                     fast clocks after ``scan_mode``
                                                                     rises, once per test
-Load     1            791 pulses    running            running      7.91 us
+Load     1            796 pulses    running            running      7.96 us
 Stop     1            low           running            held low     at least one ``clk_lk`` cycle
 Capture  0            low           two pulses reach   held low     2 ``scan_clk`` periods (20 ns,
                                     the flops                       20 ``clk_fl`` cycles)
-Unload   1            791 pulses    running            may restart  7.91 us, with the next load
+Unload   1            796 pulses    running            may restart  7.96 us, with the next load
 =======  ===========  ============  =================  ===========  ==============================
 
 ``scan_en`` falls and rises while ``scan_clk`` is low. The interface
@@ -213,20 +213,20 @@ the kit models, so it checks the function of the capture and the
 controllers' pulse count. The at-speed timing of launch and capture is
 the sign-off's ``capture`` mode at SS and FF.
 
-Results of R14
+Results of R16
 --------------
 
-``make capture-sim`` on R14's ``6_eco.v`` (the checks of ``make signoff``
-with the default ``STAGE=eco``), seed 1, all four simulations at once
-(350 s in all). The netlist has 16 chains, 11,905 flops and a shift of 791
-cycles. Every count equals that of R13's ``6_final.v``. Only the times
-changed, from 759 s and 784 s per domain and 518 s in all in R13.
+``make capture-sim`` on R16's ``6_eco.v`` (default ``STAGE=eco``), seed 1,
+all four simulations at once. The netlist has 16 chains, 11,962 flops and
+a shift of 796 cycles. R14's ``6_eco.v`` (11,905 flops, shift of 791)
+compared 11,169 and 11,905 bits, with 736 unknown in ``clk_fl``, also with
+no mismatch.
 
 ==========  ======  =====  ======  ========  =======  =======  ==========  =======
 Domain      Chains  Flops  Pulses  Compared  Unknown  Changed  Mismatches  Seconds
 ==========  ======  =====  ======  ========  =======  =======  ==========  =======
-``clk_fl``  10      7,903  2 / 2   11,169    736      2,181    0           513
-``clk_lk``  5       3,842  2 / 2   11,905    0        1,363    0           517
+``clk_fl``  10      7,960  2 / 2   10,938    1,024    2,212    0           469
+``clk_lk``  5       3,842  2 / 2   11,962    0        1,268    0           491
 ==========  ======  =====  ======  ========  =======  =======  ==========  =======
 
 R08's ``6_final.v`` (commit 2d86bd6, 450 s and 412 s) had compared 11,377
