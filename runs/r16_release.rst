@@ -148,8 +148,9 @@ latency figure              10.276 ns       12.964 ns
 ==========================  ==============  ==============
 
 R16's latency figure starts one cycle earlier than R14's and includes the
-new packing cases. Power by mode (``make power-modes``), the chain map and
-the integration page's figures were not remade for R16.
+new packing cases. Power by mode (``make power-modes``) and the integration
+page's figures were not remade for R16. The chain map was (``make
+chain-map``).
 
 Own checks
 ----------
