@@ -12,7 +12,8 @@ frozen, antenna, levels, faults, record``
 and capture-sim on ``6_eco.v``, xcheck, vt-share, scan-en-check,
 model-check). The run was made stage by stage, not as one ``make
 signoff``, with its views committed before the sign-off step (01874ba),
-and ``--release`` was not run on it.
+and ``signoff run --release`` on the same database read ``SIGNOFF
+PASS barasat_flc: 30 passed`` (``runs/r16_release.txt``).
 
 What changed from release 1.2:
 

@@ -128,7 +128,11 @@ the verdict into a message queue SRAM's write data (+17.0 ps, func and
 capture SS), so the body path of the packer is still the tightest one.
 The worst hold is +2.5 ps at FF from ``u_us_retry.ram_beat[233]`` to
 ``u_us_half_crc_gen.beat_data[233]``. Both are estimates (typical SRAM
-views). ``--release`` was not run on R16.
+views). ``signoff run signoff/barasat_flc.toml --release -j 12 --out
+build/signoff/release`` then ran on the same database and read ``PASS
+record 20 of 20`` and ``SIGNOFF PASS barasat_flc: 30 passed; not
+applicable: frozen, antenna, levels, faults`` (``runs/r16_release.txt``,
+35 min).
 
 Before and after
 ----------------
