@@ -190,13 +190,15 @@ Writing a counter sets it, and the counter counts on from the written
 value. What an event does to a counter at ``32'hFFFF_FFFF`` depends on the
 release:
 
-===========  ============================================================
-Release      Counter at ``32'hFFFF_FFFF`` with an event
-===========  ============================================================
-1.2          wraps to 0
-1.3 (ECO 1)  holds at ``32'hFFFF_FFFF`` until the counter is written or its
-             domain is reset
-===========  ============================================================
+=====================  ==================================================
+Release                Counter at ``32'hFFFF_FFFF`` with an event
+=====================  ==================================================
+1.2 and 1.3            wraps to 0
+ECO 1 (the patch of    holds at ``32'hFFFF_FFFF`` until the counter is
+level                  written or its domain is reset
+``barasat_flc-eco1``,
+not released)
+=====================  ==================================================
 
 =======  ======================  ======  ===========  ==================================================
 Address  Name                    Access  Domain       Content

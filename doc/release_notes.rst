@@ -4,16 +4,19 @@ Barasat-FLC release notes
 Release 1.3
 -----------
 
-Release 1.3 is release 1.2's design with two repairs, laid out again from
-an empty build in run R16 (``runs/r16_release.rst``), which began at
-commit 8b1998d. On it the sign-off command read ``SIGNOFF PASS barasat_flc: 29 passed; not applicable:
-frozen, antenna, levels, faults, record``
-(``runs/r16_signoff.txt``), and every own check passed (clock-check, occ-sim, scan-sim
-and capture-sim on ``6_eco.v``, xcheck, vt-share, scan-en-check,
-model-check). The run was made stage by stage, not as one ``make
-signoff``, with its views committed before the sign-off step (01874ba),
-and ``signoff run --release`` on the same database read ``SIGNOFF
-PASS barasat_flc: 30 passed`` (``runs/r16_release.txt``).
+Release 1.3 is release 1.2's design with two repairs. It is not signed
+off by the specification's rule (*Barasat-FLC specification*, section
+"Sign-off figures"): no one ``make signoff`` from a clean checkout and an
+empty build of it has been made. Its best evidence is run R16
+(``runs/r16_release.rst``), which laid it out from an empty build at
+commit 8b1998d stage by stage and committed its views (01874ba) before
+its sign-off step. On it the sign-off command read ``SIGNOFF PASS
+barasat_flc: 29 passed; not applicable: frozen, antenna, levels, faults,
+record`` (``runs/r16_signoff.txt``), every own check passed
+(clock-check, occ-sim, scan-sim and capture-sim on ``6_eco.v``, xcheck,
+vt-share, scan-en-check, model-check), and ``signoff run --release`` on
+the same database read ``SIGNOFF PASS barasat_flc: 30 passed``
+(``runs/r16_release.txt``).
 
 What changed from release 1.2:
 

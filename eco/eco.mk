@@ -1,4 +1,4 @@
-# ECO 1 (release 1.3): saturating event counters on release 1.2's routed design
+# ECO 1 (not released): saturating event counters on release 1.2's routed design
 #
 # The patched sources (eco/sources.mk) are synthesized with the frozen
 # synthesis script in a flow variant of their own, and the layout ECO edits

@@ -1,4 +1,4 @@
-# Sign-off configuration of ECO 1 (release 1.3): saturating event counters
+# Sign-off configuration of ECO 1 (not released): saturating event counters
 # on release 1.2's routed design
 include = ["signoff/barasat_flc.limits.toml", "signoff/barasat_flc.bumps.toml"]
 name = "barasat_flc-eco1"
