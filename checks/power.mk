@@ -13,9 +13,9 @@ POWER_SDC_COMMIT ?=
 POWER_SDC_DIR := $(if $(POWER_SDC_COMMIT),$(CHECKS_WORK)/power/sdc_$(POWER_SDC_COMMIT),$(PROJECT_DIR)/flow/sdc)
 POWER_RUN ?= newest build
 POWER_FIGURES ?= $(CHECKS_WORK)/power/power_modes.txt
-# Every load takes as many scan_clk cycles as the longest chain: the three
-# clk_fl chains of 791 flops in run R08 (doc/scan_chain_map.txt).
-POWER_CHAIN_LENGTH ?= 791
+# Every load takes as many scan_clk cycles as the longest chain: the ten
+# clk_fl chains of 796 flops in run R16 (doc/scan_chain_map.txt).
+POWER_CHAIN_LENGTH ?= 796
 
 POWER_ENV = PLATFORM_DIR=$(PLATFORM_DIR) POWER_LIMITS=$(PROJECT_DIR)/signoff/barasat_flc.limits.toml \
 	POWER_BUMPS=$(PROJECT_DIR)/signoff/barasat_flc.bumps.toml POWER_CHAIN_LENGTH=$(POWER_CHAIN_LENGTH) \
