@@ -4,19 +4,25 @@ Barasat-FLC release notes
 Release 1.3
 -----------
 
-Release 1.3 is release 1.2's design with two repairs. It is not signed
-off by the specification's rule (*Barasat-FLC specification*, section
-"Sign-off figures"): no one ``make signoff`` from a clean checkout and an
-empty build of it has been made. Its best evidence is run R16
-(``runs/r16_release.rst``), which laid it out from an empty build at
-commit 8b1998d stage by stage and committed its views (01874ba) before
-its sign-off step. On it the sign-off command read ``SIGNOFF PASS
-barasat_flc: 29 passed; not applicable: frozen, antenna, levels, faults,
-record`` (``runs/r16_signoff.txt``), every own check passed
-(clock-check, occ-sim, scan-sim and capture-sim on ``6_eco.v``, xcheck,
-vt-share, scan-en-check, model-check), and ``signoff run --release`` on
-the same database read ``SIGNOFF PASS barasat_flc: 30 passed``
-(``runs/r16_release.txt``).
+Release 1.3 is release 1.2's design with two repairs, signed off by the
+specification's rule (*Barasat-FLC specification*, section "Sign-off
+figures") in run R17 (``runs/r17_release.rst``): one ``make signoff``
+from a clean checkout at commit f4914c6 and an empty build, which ended
+in 2 h 31 min with
+
+* ``SIGNOFF PASS barasat_flc: 29 passed; not applicable: frozen,
+  antenna, levels, faults, record`` from its own sign-off step
+  (``runs/r17_signoff.txt``), and
+* every own check passing (clock-check, occ-sim, scan-sim and
+  capture-sim on ``6_eco.v``, xcheck, vt-share, scan-en-check,
+  model-check).
+
+``signoff run --release`` on the same database read ``SIGNOFF PASS
+barasat_flc: 30 passed`` (``runs/r17_release.txt``). R17 rebuilt the
+design of run R16 (``runs/r16_release.rst``), which had laid it out
+from an empty build at commit 8b1998d stage by stage: the views that
+R17 built equal R16's committed views (01874ba) file for file, and its
+sign-off figures equal R16's.
 
 What changed from release 1.2:
 

@@ -809,19 +809,19 @@ The design is signed off when one ``make signoff`` from a clean checkout
 and an empty build gives ``SIGNOFF PASS`` from the sign-off command at
 every level and every own check passes in the same run.
 
-Release 1.3 is not signed off by that rule: no such run of it has been
-made. Its best evidence is run R16 (every stage from an empty build at
-commit 8b1998d, with its own views committed before its sign-off step),
-which reads ``SIGNOFF PASS`` from the sign-off command and passes every
-own check. It gives against this specification's limits: 2.1583 clk_lk
-per flit each way (limit 2.2), a worst downstream latency of 12.964 ns (7
-clk_fl + 6 clk_lk, 13 ns), worst setup +17.0 ps and worst hold +2.5 ps
-over ``func``, ``shift`` and ``capture`` at SS, TT and FF (estimates),
-static drop of 2.04% on VDD and 1.82% on VSS in ``func`` (2.5%,
-estimates), a die of 31,750 um2 (31,800), within ``clk_fl`` a skew of
-62.3 ps at SS (80) and 407.6 ps from the port (420), and every cell
-within 12.42 um of a tap (30). The README gives every figure with its
-run, and those of release 1.2 (run R14, signed off by the rule).
+Release 1.3 is signed off by that rule in run R17 (``make signoff``
+from a clean checkout at commit f4914c6 and an empty build), which reads
+``SIGNOFF PASS`` from the sign-off command, passes every own check, and
+rebuilt the design of run R16 with the same figures. It gives against
+this specification's limits: 2.1583 clk_lk per flit each way (limit
+2.2), a worst downstream latency of 12.964 ns (7 clk_fl + 6 clk_lk, 13
+ns), worst setup +17.0 ps and worst hold +2.5 ps over ``func``,
+``shift`` and ``capture`` at SS, TT and FF (estimates), static drop of
+2.04% on VDD and 1.82% on VSS in ``func`` (2.5%, estimates), a die of
+31,750 um2 (31,800), within ``clk_fl`` a skew of 62.3 ps at SS (80) and
+407.6 ps from the port (420), and every cell within 12.42 um of a tap
+(30). The README gives every figure with its run, and those of release
+1.2 (run R14, also signed off by the rule).
 
 ECO 1 (the saturating counters, level ``barasat_flc-eco1``) was made on
 release 1.2's routed design and is not signed off. Its layout steps run

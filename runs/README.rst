@@ -259,3 +259,19 @@ of the fast and slow corners. Each run has its record beside this file.
      - 0 (69 windows)
      - 51,748 synthesized, 11,513 hold; cell area 10,634 (sign-off)
      - r16_release.rst
+   * - R17
+     - f4914c6 (``make signoff`` from a clean checkout and an empty
+       build on 14 threads)
+     - release 1.3's sign-off: every stage, the ECO stage (no repair),
+       picture, views, ``SIGNOFF PASS`` (29 checks) and every own check
+       in one run of 2 h 31 min; detailed route 0 violations in 1 h 15
+       min; the same design and figures as R16 (views equal file for
+       file); ``--release`` ``SIGNOFF PASS``, 30 checks
+     - +17.0 (func and capture SS)
+     - 0
+     - +2.5 (every mode at FF)
+     - 0
+     - 0 (69 windows)
+     - 51,748 synthesized, 71,211 placed, 11,680 hold; cell area 10,634
+       (sign-off)
+     - r17_release.rst
