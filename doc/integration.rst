@@ -6,28 +6,14 @@ the switch's 256-byte flits into a CXL 2 device's 68-byte flits and back.
 The switch places sixteen copies, one for each downstream port. This page
 gives what the chip needs to place, connect, time, power and test a copy.
 
-The figures of this page come from run R14, release 1.2
-(``runs/r14_release.rst``), and were not remade for release 1.3 (run
-R16), whose outline, pins and LEF are unchanged and
-whose main figures the README gives (hold +2.5 ps and setup +17.0 ps,
-estimates, 92.4 mW in ``func``). ``make signoff`` from an empty build, started
-at commit 3b16451 on 14 threads, built every stage to a routed GDS in
-3 h 27 min. Its ECO stage read hold above the 2 ps trigger in every mode
-(+8.0 ps in ``shift``, +7.9 ps in ``func`` and ``capture``, both
-estimates) and copied the routed design as ``6_eco``, which the same run
-signed off with the sign-off command and the own checks. ``signoff run
---release`` then passed on that database. Release 1.1 (R13) was instead
-signed off on its routed design, ``6_final``, in place of an ECO that did
-not finish. Each figure
-stands once, in a table with its run, so that a new run changes one row.
-Runs R05 to R14 share the outline, the pins and the scan chains' lengths.
-
-Release 1.3 (ECO 1, the level ``barasat_flc-eco1``) changes what the
-event counters do at all ones and keeps the outline, pins, abstract, scan
-chains, clock trees and power mesh of release 1.2. It changes the base
-layers and M1 to M7, and its timing models are its own. Its note for the
-top is ``views/eco1/README.rst``, and its figures are in run R15K's
-record (``runs/r15k_eco1.rst``).
+The figures of this page are those of release 1.3, whose views it hands
+off, from run R17, the ``make signoff`` from a clean checkout at commit
+f4914c6 that signs it off (``runs/r17_release.rst``), unless a row names
+another run. R17 rebuilt run R16's design: the views that it built equal
+R16's committed views file for file, and its sign-off figures equal
+R16's. Each figure stands once, in a table or sentence with its run, so
+that a new run changes one place. Runs R05 to R17 share the outline, the
+pins and the abstract.
 
 Outline and pins
 ----------------
@@ -55,10 +41,9 @@ The outline below is that of every run since R05.
      - 218.43 x 136.35 um
      - 29,783 um2
 
-The routed block of R14 holds 67,475 cells without fill and taps,
-10,883 of them hold buffers, and 22 SRAM macros (R13: 66,025 cells and
-9,433 hold buffers). The 11,917 registers are the 11,905 scan flops and
-the six flops of each clock controller.
+The routed block of R17 holds 71,211 cells without fill and taps,
+11,680 of them hold buffers, and 22 SRAM macros. The 11,974 registers
+are the 11,962 scan flops and the six flops of each clock controller.
 
 Signal pins stand on three edges and none on the east edge. Each is a
 24 x 240 nm shape at the die edge, on M5 on the north and south edges and
@@ -86,11 +71,12 @@ track grid. The pitch therefore alternates between two track counts.
      - 118
      - 1.152 or 1.2 um
 
-Positions are pin centres as written in the abstract of run R14, which
-is equal to that of R13. Every pin stands where it stood in R05. On the north and south edges they are x coordinates, on the
-west edge y coordinates. A bus is listed in pin order, so ``fl_rx_data[255:0]`` places
-bit 255 furthest west. Note that each data bus on the north and south edges
-runs away from the clock pin in the middle, bit 0 nearest to it.
+Positions are pin centres as written in the abstract of the committed
+views, which is equal to that of every run since R05. On the north and
+south edges they are x coordinates, on the west edge y coordinates. A bus
+is listed in pin order, so ``fl_rx_data[255:0]`` places bit 255 furthest
+west. Note that each data bus on the north and south edges runs away from
+the clock pin in the middle, bit 0 nearest to it.
 
 North edge, west to east:
 
@@ -358,11 +344,10 @@ resets and modes".
 Clock trees
 ~~~~~~~~~~~
 
-The project's own clock check (``make clock-check``) times R14's routed
-trees from each clock port to the registers, with the routed parasitics.
-The fast clocks give the same figures in ``func`` and ``capture``. R14's
-clock trees are R13's, and the different routing around them moves every
-figure by 0.8 ps at most from R13's.
+The project's own clock check (``make clock-check``) times R17's
+routed trees from each clock port to the registers, with the routed
+parasitics. The fast clocks give the same figures in ``func`` and
+``capture``.
 "From the controller" is the latest register's arrival less that of the
 controller's output.
 
@@ -376,47 +361,46 @@ controller's output.
      - Skew (ps)
    * - ``clk_fl``
      - SS
-     - 335.3 to 384.0
-     - 302.4
-     - 48.7
+     - 345.3 to 407.6
+     - 328.4
+     - 62.3
    * - ``clk_fl``
      - FF
-     - 207.7 to 249.5
-     - 205.0
-     - 41.8
+     - 219.1 to 265.6
+     - 221.8
+     - 46.4
    * - ``clk_lk``
      - SS
-     - 253.1 to 296.0
-     - 224.8
-     - 42.9
+     - 277.4 to 311.2
+     - 241.3
+     - 33.8
    * - ``clk_lk``
      - FF
-     - 163.2 to 194.3
-     - 153.4
-     - 31.1
+     - 167.3 to 209.1
+     - 168.6
+     - 41.7
    * - ``clk_reg``
      - SS
-     - 327.0 to 334.8
+     - 323.6 to 331.8
      -
-     - 7.7
+     - 8.2
    * - ``clk_reg``
      - FF
-     - 202.9 to 212.2
+     - 199.5 to 209.6
      -
-     - 9.3
+     - 10.1
    * - Target
      -
      - 420 at the latest register
      - 350
      - 80 within ``clk_fl`` and ``clk_lk``
 
-The narrowest phase at the flops of a fast clock is 473.7 ps low
+The narrowest phase at the flops of a fast clock is 469.2 ps low
 (``clk_fl``, ``capture``, SS), against 450 ps. Sign-off's ``clocks`` check
-of R14 held the clock slew at the flops to 38.8 ps (R13: 37.9 ps),
-against 60 ps, and the port registers, which the budgets below time,
-within 11.0 ps (``clk_fl``) and 20.8 ps (``clk_lk``) of their mean arrival
-at SS, and 13.5 and 16.7 ps at FF, against 50 ps. R13 read 20.5 ps for
-``clk_lk`` at SS and 14.2 and 17.2 ps at FF.
+of R17 held the clock slew at the flops to 35.3 ps, against 60 ps, and
+the port registers, which the budgets below time, within 10.3 ps
+(``clk_fl``) and 11.6 ps (``clk_lk``) of their mean arrival at SS, and
+12.4 and 24.7 ps at FF, against 50 ps.
 
 Test controller
 ~~~~~~~~~~~~~~~
@@ -436,27 +420,26 @@ does.
      - Result
      - Run
    * - Scan shift through every chain, final netlist (``make scan-sim``)
-     - 16 chains, 11,905 flops, no lost or flipped bit
-     - R14
+     - 16 chains, 11,962 flops, no lost or flipped bit
+     - R17
    * - Controller pulses, synthesized netlist (``make occ-sim``)
      - exactly two pulses per capture, no phase under 450 ps across a mode
        change, 36 runs over both controllers
-     - R14
+     - R17
    * - At-speed capture per domain, final netlist (``make capture-sim``)
-     - 2 of 2 pulses in capture and prediction, 11,169 bits compared in
-       ``clk_fl`` and 11,905 in ``clk_lk``, no mismatch
-     - R14 netlist
+     - 2 of 2 pulses in capture and prediction, 10,938 bits compared in
+       ``clk_fl`` and 11,962 in ``clk_lk``, no mismatch
+     - R17 netlist
    * - Fall of ``scan_en`` at every scan flop and clock gate
        (``make scan-en-check``)
-     - 460.2 ps at worst (``u_occ_fl``, SS), against 1,750 ps (R13:
-       459.3 ps)
-     - R14
+     - 379.0 ps at worst (``u_occ_lk``, SS), against 1,750 ps
+     - R17
 
-The chains of R14 hold 768 or 769 flops in the link domain (chains 0 to
-4), 160 in the register domain (chain 5) and 790 or 791 in the fabric
-domain (chains 6 to 15), so a load takes 791 ``scan_clk`` cycles. The
-chain map and the tester's sequence are given in *Barasat-FLC scan test*,
-sections "Chains" and "Capture".
+The chains hold 768 or 769 flops in the link domain (chains 0 to 4), 160
+in the register domain (chain 5) and 796 in the fabric domain (chains 6
+to 15), so a load takes 796 ``scan_clk`` cycles. The chain map and the
+tester's sequence are given in *Barasat-FLC scan test*, sections
+"Chains" and "Capture".
 
 The test controller drives the pins as follows. The rules are those of
 *Barasat-FLC interface*, section "Test modes", and the block's timing
@@ -579,7 +562,7 @@ reference.
 
 The budgets of ``func`` and ``capture`` are those of the budget file of
 the committed views, which repeats the mode constraints as signed off in
-R14. ``shift`` has no model, so its budgets stand only in the shift
+R17. ``shift`` has no model, so its budgets stand only in the shift
 constraints.
 
 .. list-table::
@@ -650,9 +633,8 @@ The top finds the reference of each clock in the budget file of the views
 (*Hand-off views of barasat_flc*, section "Budget"), which gives the mean
 arrival from the block's clock pin at each corner. Adding it to a budget
 gives the window at the block's clock pin. The arrivals are those of the
-model runs on R14's routed database, with the constraints' derates, and
-include the port buffers of ``clk_fl`` and ``clk_lk``. Every arrival is
-0.0 to 0.8 ps earlier than R13's.
+model runs on R16's routed database, with the constraints' derates, and
+include the port buffers of ``clk_fl`` and ``clk_lk``.
 
 .. list-table::
    :header-rows: 1
@@ -664,39 +646,39 @@ include the port buffers of ``clk_fl`` and ``clk_lk``. Every arrival is
      - FF (ps)
    * - ``func``
      - ``clk_fl``
-     - 320.5
-     - 244.1
-     - 204.3
+     - 348.1
+     - 267.8
+     - 226.1
    * - ``func``
      - ``clk_lk``
-     - 245.2
-     - 187.2
-     - 156.8
+     - 256.0
+     - 195.3
+     - 163.6
    * - ``func``
      - ``clk_reg``
-     - 294.8
-     - 224.9
-     - 188.3
+     - 293.3
+     - 223.3
+     - 186.8
    * - ``capture``
      - ``clk_fl``
-     - 320.3
-     - 243.9
-     - 204.1
+     - 347.9
+     - 267.6
+     - 225.9
    * - ``capture``
      - ``clk_lk``
-     - 245.0
-     - 187.0
-     - 156.6
+     - 255.8
+     - 195.1
+     - 163.4
    * - ``capture``
      - ``scan_clk``
-     - 466.2
-     - 353.9
-     - 295.7
+     - 522.5
+     - 397.9
+     - 333.5
 
 The functional clock passes the same two cells in ``func`` and
 ``capture``, so the fast clocks arrive within 0.2 ps of each other in
 the two modes. In ``capture`` the register domain runs on ``scan_clk``,
-which arrives 171.4 ps later at SS than ``clk_reg`` does in ``func``.
+which arrives 229.2 ps later at SS than ``clk_reg`` does in ``func``.
 The switch times its capture paths across the block's ports with the
 capture models. ``shift`` has no model, and the budget file gives no
 ``scan_clk`` arrival for it, so the reference of the shift budgets is not
@@ -841,15 +823,15 @@ The bump grid starts a quarter pitch (10 um) from the core's lower-left
 corner. The die is not a whole number of bump pitches wide or tall, so
 copies placed side by side at the die's size do not share one bump grid.
 
-Sign-off of R14 judged static IR drop on the routed design, with the
+Sign-off of R17 judged static IR drop on the routed design, with the
 activity of the bench's workload run in ``func`` at TT and the SRAM power
 of the specification, a fixed load per macro and not corner data, so
 every power and drop figure below is an estimate (*Barasat-FLC
 specification*, section "Sign-off figures"). ``make power-modes`` gave
-the power and static drop of ``shift`` and ``capture`` on R14's database,
-as *Barasat-FLC power and IR drop* describes. The drop is counted from
-the feed points, so the package and bumps are not included. Dynamic drop
-is not measured.
+the power and static drop of ``shift`` and ``capture`` on R17's
+database, as *Barasat-FLC power and IR drop* describes. The drop is
+counted from the feed points, so the package and bumps are not included.
+Dynamic drop is not measured.
 
 .. list-table::
    :header-rows: 1
@@ -860,34 +842,34 @@ is not measured.
      - Run
    * - Static drop in ``func``, ``VDD``
      - 2.5% (17.5 mV)
-     - 2.06% (14.4 mV). R13: 2.05% (14.3 mV)
-     - R14, sign-off ``ir``
+     - 2.04% (14.3 mV)
+     - R17, sign-off ``ir``
    * - Static drop in ``func``, ``VSS``
      - 2.5% (17.5 mV)
-     - 1.80% (12.6 mV). R13: 1.79% (12.5 mV)
-     - R14, sign-off ``ir``
+     - 1.82% (12.7 mV)
+     - R17, sign-off ``ir``
    * - Power in ``func``, TT, workload
      -
-     - 85.98 mW, of which 42.15 mW in the SRAMs (R13: 85.78 mW)
-     - R14, sign-off ``power``
+     - 92.40 mW, of which 42.15 mW in the SRAMs
+     - R17, sign-off ``power``
    * - Power in ``shift``, TT
      -
-     - 20.88 mW while shifting at 100 MHz (R13: 20.83 mW)
-     - R14, ``make power-modes``
+     - 21.77 mW while shifting at 100 MHz
+     - R17, ``make power-modes``
    * - Static drop in ``shift``, ``VDD`` and ``VSS``
      - none in sign-off
-     - 1.01% (7.10 mV) and 1.28% (8.94 mV)
-     - R14, ``make power-modes``
+     - 0.96% (6.70 mV) and 0.93% (6.49 mV)
+     - R17, ``make power-modes``
    * - Power in ``capture``, TT
      -
-     - 193.38 mW during each 1 ns pulse, 20.90 mW over a pattern (R13:
-       192.84 and 20.85 mW)
-     - R14, ``make power-modes``
+     - 200.85 mW during each 1 ns pulse, 21.80 mW over a pattern of 796
+       shift cycles and one capture
+     - R17, ``make power-modes``
 
 The ``shift`` and ``capture`` figures take every flop to toggle with
 probability one half at each edge, so the capture pulse is an upper
-bound. For sixteen copies they give 0.33 W in ``shift`` and 3.09 W during
-a pulse if all copies capture together.
+bound. For sixteen copies they give 0.35 W in ``shift`` and 3.21 W
+during a pulse if all copies capture together.
 
 Views
 -----
@@ -897,7 +879,7 @@ gets the layout, netlists and parasitics for its own checks. The list of
 views and the model's known differences from the flat block are given in
 *Hand-off views of barasat_flc*, sections "Timing models" and "Abstract".
 The views committed now are those of run R16 (commit 01874ba), which
-R16's sign-off rebuilt and compared.
+R17's sign-off rebuilt and found equal.
 
 ``make views`` writes every view from the final database of one routed run
 under ``build/handoff``, and ``make views-update`` copies the timing models,
@@ -914,7 +896,11 @@ the port, so they include the resistance of the port net, which
 
 Three differences from the flat block must be covered at the top. The
 models hold no derates, so setup and hold lack the block's 5%. Each output
-has one clock-to-output, the late one, which the top also uses for hold.
+has one clock-to-output, the late one, which the top also uses for hold;
+at ``fl_tx_valid``, which is masked with ``fl_restart``, the flat block's
+early clock-to-output is 166.6 ps earlier than the model's at SS and
+80.8 ps at FF (R17, with derates), and at most 31.1 ps on the PHY and
+register ports (*Hand-off views of barasat_flc*, section "Timing models").
 ``phy_link_up`` has setup and hold arcs to ``clk_reg`` that are cut as a
 crossing.
 
@@ -929,42 +915,40 @@ Two checks hold the views to the block:
    * - ``make model-check``
      - the interface ports of the ``func`` models at SS and FF, timed flat
        and through the model, within 5 ps
-     - pass on R14 at SS and FF, clock-to-output within 0.2 ps (R13:
-       0.1 ps), setup and hold within 4.5 ps. R08's models with the tool's own
-       clock-to-output tables had missed by 8.4 ps at ``fl_tx_data[78]``
-       at FF.
+     - pass on R17 at SS and FF: setup and hold within 4.5 ps,
+       clock-to-output within 0.1 ps
    * - sign-off ``rebuilt``
      - the committed models and abstract with the ones that ``make views``
        built, through the ``[[rebuilt]]`` entries of the sign-off
        configuration
-     - pass in R14's sign-off and release run, 7 of 7 items, on the views
-       committed at bb8bdd4
+     - pass in R17's sign-off and release run, 7 of 7 items, on the views committed at 01874ba
 
 The ``capture`` models are not compared with the flat block.
 
 Open items
 ----------
 
-As of R14, these are open. ``make signoff`` in one run, open after R13,
-was closed by R14.
+As of R17, these are open.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - Figure (R14)
+     - Figure (R17)
      - Reason and state
    * - ECO that has to route
-     - no repair in R14 (hold +7.9 ps, an estimate, above the 2 ps
+     - no repair (hold +2.5 ps at FF, an estimate, above the 2 ps
        trigger)
      - An ECO route covers the whole die and takes about as long as the
        detailed route (R13E: 2 h 0 min for R13's 117 buffers, with no
        violation). The sign-off command has not run on a database whose
-       ECO routed.
+       ECO routed. The hold margin is the thinnest of any release (R14:
+       +7.9 ps).
    * - Hold buffers
-     - 10,883 ``hold*`` cells, 2,074 on scan links
-     - R13 had 9,433 and 1,586, R08 12,401 and 3,305, and R11's ECO
-       added 792. The 1,450 buffers added since R13 pay for the larger
+     - 11,680 hold buffers: 11,513 ``hold*`` cells of the flow's hold
+       repair and 167 ``holdfix_*`` cells in front of single pins; 2,585
+       of the 11,680 drive a scan flop's SI pin
+     - R14's record counted 10,883 ``hold*`` cells. They pay for the
        ``shift`` margin of the global route stage, which keeps the routed
        design above the ECO's trigger.
    * - Reset check in four-state simulation
@@ -973,7 +957,7 @@ was closed by R14.
        indexes into packed 2-D arrays)
    * - Clock arrivals in ``shift``
      - register clock pins behind clock gates not measured by the own
-       clock check (8,313 in R08)
+       clock check (8,313 in R17)
      - OpenSTA gives no arrival behind clock gates that ``scan_en`` holds
        open. Sign-off's ``clocks`` check covers them, and ``shift`` has no
        skew or insertion target.

@@ -1,21 +1,18 @@
 Barasat-FLC power and IR drop
 =============================
 
-Barasat-FLC draws about 86 mW in ``func`` at TT (0.7 V, 25 C), of which
+Barasat-FLC draws about 92 mW in ``func`` at TT (0.7 V, 25 C), of which
 42 mW are the 22 SRAMs: the sign-off limits load each 1R1W macro with
 2.0 mW and each single-port macro with 1.5 mW at full rate, because their
 Liberty views carry no power. The logic, clock trees included, takes the
-other 44 mW. Supply comes from bumps on a 40 um grid for each rail, which
+other 50 mW. Supply comes from bumps on a 40 um grid for each rail, which
 feed the M9 straps under their 16 um pads (*Barasat-FLC specification*,
-section "Floorplan"). The figures below are those of run R14, release 1.2, and were not
-remade for release 1.3, whose sign-off reads 92.4 mW in ``func`` at TT
-(run R16). They come from ``make power-modes`` on its database (see "Reproducing the
-figures"), which also writes them to ``views/power_modes.txt``. Every
-power and drop figure on this page is an estimate, since the SRAMs enter
-at a fixed load and their views are typical only (*Barasat-FLC
-specification*, section "Sign-off figures"). R14 has
-1,450 more hold buffers than R13 (67,475 placed cells), and every mode
-draws 0.05 to 0.54 mW more than in R13, all of it in the logic.
+section "Floorplan"). The figures below are those of release 1.3, run
+R17 (``runs/r17_release.rst``). They come from ``make power-modes`` on
+its database (see "Reproducing the figures"), which also writes them to
+``views/power_modes.txt``. Every power and drop figure on this page is
+an estimate, since the SRAMs enter at a fixed load and their views are
+typical only (*Barasat-FLC specification*, section "Sign-off figures").
 
 Power by mode
 -------------
@@ -33,46 +30,46 @@ Power by mode
    * - func
      - TT
      - workload average
-     - 43.83
+     - 50.25
      - 42.15
-     - 85.98
-     - sign-off's ``power`` check of R14
+     - 92.40
+     - sign-off's ``power`` check of R17
    * - shift
      - TT
      - average while shifting
-     - 16.68
+     - 17.57
      - 4.20
-     - 20.88
-     - ``make power-modes`` on R14
+     - 21.77
+     - ``make power-modes`` on R17
    * - shift
      - SS
      - average while shifting
-     - 14.21
+     - 15.13
      - 4.20
-     - 18.41
-     - ``make power-modes`` on R14
+     - 19.33
+     - ``make power-modes`` on R17
    * - capture
      - TT
      - one 1 ns pulse
-     - 151.38
+     - 158.85
      - 42.00
-     - 193.38
-     - ``make power-modes`` on R14
+     - 200.85
+     - ``make power-modes`` on R17
    * - capture
      - TT
      - average over a load and capture
      -
      -
-     - 20.90
-     - ``make power-modes`` on R14
+     - 21.80
+     - ``make power-modes`` on R17
 
-For the switch's sixteen copies this gives 1.38 W in ``func``,
-0.33 W in ``shift``, and 3.09 W for the length of a
+For the switch's sixteen copies this gives 1.48 W in ``func``,
+0.35 W in ``shift``, and 3.21 W for the length of a
 pulse if all copies capture together.
 
 The ``func`` figure is sign-off's own. Its activity comes from the bench
 run ``test=workload`` on the final netlist at TT with sign-off's
-parasitics, over the whole 4,846 ns of the run, and glitches are not
+parasitics, over the whole 4,853.5 ns of the run, and glitches are not
 counted. It is read from sign-off's report and not computed again.
 
 In ``shift`` every flop's output is taken to change with probability one
@@ -80,7 +77,7 @@ half at each ``scan_clk`` edge (10 ns), as random scan data does, and the
 16 ``scan_in`` pins toggle at the same rate. The functional logic behind
 the flops then toggles too, and its activity is what OpenSTA propagates
 from the flop outputs. Every pin of a clock network is set to its clock's
-rate: ``scan_clk`` reaches the 11,905 scan flops and the SRAMs, and
+rate: ``scan_clk`` reaches the 11,962 scan flops and the SRAMs, and
 ``clk_fl`` and ``clk_lk`` run at 1 GHz only up to the six controller flops
 of each domain. The functional data inputs are held. Each SRAM draws its
 full-rate load scaled by 100 MHz over 1 GHz, and its read data toggles like
@@ -90,19 +87,19 @@ In ``capture`` the same rule applies at the pulses' rate: the flops of
 ``clk_fl`` and ``clk_lk`` change with probability one half at each 1 ns
 pulse, and the SRAMs draw their full-rate load. Every clock branch is
 counted as pulsing, gated branches included, so the per-pulse figure is an
-upper bound. The clock trees take 23.57 mW of it, against
-14.14 mW in ``func`` with the workload's clock gating.
+upper bound. The clock trees take 28.12 mW of it, against
+18.56 mW in ``func`` with the workload's clock gating.
 
 Capture window
 --------------
 
 A pattern is loaded in as many ``scan_clk`` cycles as the longest chain
-has flops, which is 791 in R14 (three of the ten ``clk_fl`` chains). One
+has flops, which is 796 in R17 (each of the ten ``clk_fl`` chains). One
 more ``scan_clk`` cycle holds the launch and capture pulses, and the block
-only leaks for the rest of it. Over that window of 792 cycles (7,920 ns)
-the energy is 165.6 nJ, which averages to 20.90 mW. The two
-pulses add 0.39 nJ of it, so the tester's average is the shift
-figure, while the supply sees 193 mW for the 2 ns of the pulses.
+only leaks for the rest of it. Over that window of 797 cycles (7,970 ns)
+the energy is 173.7 nJ, which averages to 21.80 mW. The two
+pulses add 0.40 nJ of it, so the tester's average is the shift
+figure, while the supply sees 201 mW for the 2 ns of the pulses.
 
 Static IR drop
 --------------
@@ -123,45 +120,43 @@ figure beside them.
      - Sign-off
    * - func
      - VDD
-     - 85.98
-     - 14.30
-     - 2.04
-     - 2.06% (14.4 mV)
+     - 92.40
+     - 14.20
+     - 2.03
+     - 2.04% (14.3 mV)
    * - func
      - VSS
-     - 85.98
-     - 12.00
-     - 1.71
-     - 1.80% (12.6 mV)
+     - 92.40
+     - 12.20
+     - 1.74
+     - 1.82% (12.7 mV)
    * - shift
      - VDD
-     - 20.88
-     - 7.10
-     - 1.01
+     - 21.77
+     - 6.70
+     - 0.96
      -
    * - shift
      - VSS
-     - 20.88
-     - 8.94
-     - 1.28
+     - 21.77
+     - 6.49
+     - 0.93
      -
    * - capture, one pulse
      - VDD
-     - 193.39
-     - 51.10
-     - 7.30
+     - 200.86
+     - 49.30
+     - 7.04
      -
    * - capture, one pulse
      - VSS
-     - 193.39
-     - 57.90
-     - 8.27
+     - 200.86
+     - 58.80
+     - 8.40
      -
 
-All rows are run R14, and the sign-off column is sign-off's ``ir`` check
-of R14. Against R13, the ``func`` drop grew by 0.1 mV on VDD here and by
-0.1 mV on both rails in sign-off, and the ``shift`` drop on VSS fell by
-0.01 mV. The capture drops did not change.
+All rows are run R17, and the sign-off column is sign-off's ``ir`` check
+of R17.
 
 The sign-off limit of 2.5% per rail applies to ``func`` and is met there,
 and ``shift`` stays well below it. The capture figure is the static drop
@@ -175,11 +170,11 @@ table, as sign-off's ``ir`` check feeds it: every point becomes a 1.6 um
 square pin on the M9 strap below it, and the net's own full-height M9 pins
 are turned into plain strap wires first, so that they do not feed the
 straps end to end. In ``func`` the instance power is sign-off's own table
-of R14 with the SRAM loads added, so the two analyses differ only in the
+of R17 with the SRAM loads added, so the two analyses differ only in the
 grid's resistance. M8 and M9 take the values of the flow's final stage
 (8.4 and 8.9 mohm per um, which are 0.336 and 0.356 ohm per square), while
 sign-off uses the kit's 0.401 ohm per square on both. That explains why
-the drop here is 0.02 and 0.08 points below sign-off's.
+the drop here is 0.01 and 0.08 points below sign-off's.
 
 Note that the grid sessions read no Liberty, as sign-off's do not either.
 On R05, ``analyze_power_grid`` gave 2.99% on VDD in ``func`` for the same
@@ -201,22 +196,21 @@ given with ``POWER_RESULTS`` (the flow's results folder), ``POWER_SPEF``
 ``POWER_SDC_COMMIT`` takes the constraints of an earlier commit for a run
 built before they last changed.
 
-The figures above were made in R14's clone, whose build holds R14's
-database and sign-off output, with::
+The figures above were made in a clean clone at commit 15524ce whose
+``build/`` is R17's build, holding R17's database and sign-off output,
+with::
 
-    make power-modes-update POWER_RUN=R14
+    make power-modes POWER_RUN=R17
 
 which takes the defaults (``6_eco.odb``, ``6_eco.spef`` and sign-off's
-output under ``build/signoff/barasat_flc``), since R14 was signed off on
+output under ``build/signoff/barasat_flc``), since R17 was signed off on
 its ECO stage. That extraction is the flow's own, and it serves both
-corners, as the kit has one set of rules. R13 was signed off on its routed
-design, so its figures needed ``STAGE=final`` and
-``POWER_SIGNOFF_DIR=build/signoff/final``. The load length is the target's
-default of 791 cycles, the longest chain. The generated table names its
-commit ``bb8bdd4-dirty``, since the clone's ``runs/signoff.csv``, layout
-picture and chain map had just been rewritten. The case failed as it must, and the target passed. ``make
-power-modes-update`` copies the table into the committed power table of
-the hand-off views.
+corners, as the kit has one set of rules. The load length is the
+target's default of 796 cycles, the longest chain. The case failed as it
+must, and the target passed (3 min). ``make power-modes-update`` copies
+the table into the committed power table of the hand-off views; here the
+table was copied by hand from the same run, which is what that target
+does.
 
 The target fails when a file is missing, a session does not finish, a
 constraint names an object that the database lacks, a report or a line of
