@@ -15,6 +15,11 @@ R16's. Each figure stands once, in a table or sentence with its run, so
 that a new run changes one place. Runs R05 to R17 share the outline, the
 pins and the abstract.
 
+Release 1.3's event counters wrap from ``32'hFFFF_FFFF`` to 0, as
+release 1.2's do (*Barasat-FLC interface*, section "Registers"). ECO 1,
+which makes them hold at all ones until written or reset, is not released
+and is not part of release 1.3; its note is ``views/eco1/README.rst``.
+
 Outline and pins
 ----------------
 

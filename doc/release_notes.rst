@@ -64,7 +64,7 @@ ECO 1 (not released)
 ECO 1 was made on release 1.2's routed design, the sign-off level
 ``barasat_flc-eco1`` (``signoff/barasat_flc_eco1.toml``). Every event
 counter stops at ``32'hFFFF_FFFF`` and holds there until it is written or
-its domain is reset, where release 1.2 wraps to 0. A write still sets a
+its domain is reset, where releases 1.2 and 1.3 wrap to 0. A write still sets a
 counter, and a write in the cycle of an event still wins.
 
 ECO 1 is not part of any release. Its layout steps run at commit 550e8be. Run R15K (``runs/r15k_eco1.rst``) made the
