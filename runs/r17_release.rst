@@ -35,12 +35,11 @@ placement                       4 min 46 s
 clock trees                     5 min 16 s    setup +30.1 ps after repair
 hold sessions (tree)            2 min 17 s    514 cells in ``shift``
 global route                    19 min 45 s   setup -111.4 ps before repair,
-                                              +41.1 ps after; hold +10.0 ps
+                                              +41.1 ps after
 hold sessions (route)           4 min 19 s
-detailed route                  1 h 15 min    0 violations; 26,369 after the
-                                27 s          first pass, 3,145 after the
-                                              third, 84 after the fourth;
-                                              peak 32,492,424 kB
+detailed route                  1 h 15 min    0 violations; passes end at
+                                27 s          26,369, 4,223, 3,145, 84, 3, 3
+                                              and 0; peak 32,492,424 kB
 fill, final report, GDS         4 min 21 s    routed GDS 1 h 58 min 47 s
                                               after the start
 ECO                             4 min         setup +17.0 ps, hold +2.5 ps,
