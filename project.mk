@@ -7,12 +7,13 @@ include checks/checks.mk
 
 .PHONY: bench function early ci signoff-run signoff
 
-# RTL bench, coverage and mutants through sign-off
+# RTL bench through sign-off; function adds coverage, mutants and the
+# faults of signoff/barasat_flc.toml, which the bench must catch
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench -j $(SIGNOFF_CORES) --out build/signoff/bench
 
 function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/signoff/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants,faults -j $(SIGNOFF_CORES) --out build/signoff/function
 
 # Constraints and taps on the placed database, every mode and corner
 early: $(MACRO_VIEWS)

@@ -98,3 +98,10 @@ built = "build/handoff/barasat_flc_*.lib"
 [[rebuilt]]
 committed = "views/barasat_flc.lef"
 built = "build/handoff/barasat_flc.lef"
+
+# Faults special to this design, each planted in a copy of the project by
+# sign-off: the bench must fail with it.
+[[fault]]
+name = "ds_rx_beat_cut_kept_in_reset"
+patch = "tests/cases/ds_rx_beat_cut_kept.patch"
+fails = "bench"
