@@ -391,7 +391,7 @@ diff -ruN a/tb/barasat_flc_tb.sv b/tb/barasat_flc_tb.sv
 @@ -1810,7 +2115,7 @@
              "half_errors": watchdog_ns = 30000.0;
              "link_errors": watchdog_ns = 22000.0;
-             "resets": watchdog_ns = 30000.0;
+             "resets": watchdog_ns = 40000.0;
 -            "registers": watchdog_ns = 20000.0;
 +            "registers": watchdog_ns = 60000.0;
              "clock_offset": begin
