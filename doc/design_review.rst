@@ -56,7 +56,10 @@ Plan findings
      - high
      - Either fast reset resets both domains, the link trains again and the
        fabric stream restarts at sequence 0.
-     - bench +test=resets
+     - bench +test=resets (among its cases, a fabric reset on an early
+       first beat, taken one edge before, on and one edge after the edge
+       on which ``fl_restart`` rises, with ``DS_HALF_ERRORS`` at 0 after
+       the restart; sign-off fault ``ds_rx_beat_cut_kept_in_reset``)
    * - R6
      - Verified messages waited behind an unverified slot in their buffer.
      - high

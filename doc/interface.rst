@@ -58,6 +58,9 @@ until it is taken. A flit is 8 beats, and the first beat is marked by
 
 The block may hold ``fl_rx_ready`` low on any beat, and holds it low
 through a fabric-domain reset, from the edge after ``fl_restart`` rises.
+Beats taken before then belong to the stream that the reset ends: no half
+of them, a half cut short by an early ``fl_rx_first`` among them, is
+checked or counted after the reset.
 A beat with ``fl_rx_first`` high starts a new flit. The block counts beats
 from ``fl_rx_first``. A beat with ``fl_rx_first`` before the count reaches
 8 fails the half that it cuts short (half 1 when it follows beat 3) and

@@ -488,7 +488,10 @@ asserted. While in reset, the block raises ``fl_restart`` toward the
 switch and ``phy_retrain`` toward the PHY. A fast reset input reaches
 them on the third edge of the domain's clock, and ``fl_rx_ready`` and
 ``phy_tx_valid`` fall on the edge after ``fl_restart`` and ``phy_retrain``
-rise. The input's release also reaches its domain on the third edge of
+rise. Beats taken until ``fl_rx_ready`` falls belong to the stream that
+the reset ends, and no half of them, a half cut short by an early first
+beat among them, gives a verdict or a count after the reset. The input's
+release also reaches its domain on the third edge of
 the domain's clock, so ``fl_restart`` falls on the 19th ``clk_fl`` edge
 after the input rises. ``fl_tx_valid`` is low while ``fl_restart`` is
 high, and the fabric stream restarts at sequence zero after it falls. The

@@ -275,3 +275,18 @@ of the fast and slow corners. Each run has its record beside this file.
      - 51,748 synthesized, 71,211 placed, 11,680 hold; cell area 10,634
        (sign-off)
      - r17_release.rst
+   * - R18
+     - 96cdda7 (a clean checkout, ``make ci`` with an empty build)
+     - function sign-off with the bench's case of a fabric reset on an
+       early first beat and sign-off's fault
+       ``ds_rx_beat_cut_kept_in_reset``: lock, design, bench 18 of 18,
+       coverage 100% of 1,106 lines and 518 branches, mutants 30 of 30
+       and 20 of 20, faults 1 of 1 (caught by bench run
+       ``test=resets,seed=1``); no layout
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - r18_function.txt
