@@ -282,11 +282,13 @@ of the fast and slow corners. Each run has its record beside this file.
        ``ds_rx_beat_cut_kept_in_reset``: lock, design, bench 18 of 18,
        coverage 100% of 1,106 lines and 518 branches, mutants 30 of 30
        and 20 of 20, faults 1 of 1 (caught by bench run
-       ``test=resets,seed=1``); no layout
+       ``test=resets,seed=1``); gatesim on the synthesized netlist 12 of
+       12 runs from four starts each, the routed netlist not judged (no
+       routed database on this machine, an error item); no layout
      - 
      - 
      - 
      - 
      - 
      - 
-     - r18_function.txt
+     - r18_function.txt, r18_gatesim.txt
