@@ -57,9 +57,9 @@ Plan findings
      - Either fast reset resets both domains, the link trains again and the
        fabric stream restarts at sequence 0.
      - bench +test=resets (among its cases, a fabric reset on an early
-       first beat, taken one edge before, on and one edge after the edge
-       on which ``fl_restart`` rises, with ``DS_HALF_ERRORS`` at 0 after
-       the restart; sign-off fault ``ds_rx_beat_cut_kept_in_reset``)
+       first beat, taken one edge before and on the edge on which
+       ``fl_restart`` rises, with ``DS_HALF_ERRORS`` at 0 after the
+       restart; sign-off fault ``ds_rx_beat_cut_kept_in_reset``)
    * - R6
      - Verified messages waited behind an unverified slot in their buffer.
      - high
@@ -487,8 +487,14 @@ Plan findings
      - A fast-domain reset restarted both streams with no signal to the
        switch or the PHY.
      - high
-     - ``fl_restart`` and ``phy_retrain``.
-     - bench +test=resets
+     - ``fl_restart`` and ``phy_retrain``. ``fl_rx_ready`` and
+       ``phy_tx_valid`` are low from the edge on which they rise, and
+       ``fl_tx_valid`` while ``fl_restart`` is high, so no beat moves at
+       a port while the domain behind it is in reset.
+     - bench +test=resets (fast resets with beats offered back to back
+       and ``phy_tx_ready`` high, ``rst_fl_n`` and ``rst_lk_n`` in turn;
+       monitors at every reset fail an ``fl_rx`` or ``phy_tx`` beat that
+       moves while the domain behind the port is in reset)
    * - S4
      - The padding rule held a verified message back behind a flit that was
        not yet sent.

@@ -57,8 +57,8 @@ until it is taken. A flit is 8 beats, and the first beat is marked by
 ``fl_*_first``.
 
 The block may hold ``fl_rx_ready`` low on any beat, and holds it low
-through a fabric-domain reset, from the edge after ``fl_restart`` rises.
-Beats taken before then belong to the stream that the reset ends: no half
+through a fabric-domain reset, from the edge on which ``fl_restart``
+rises. Beats taken before that edge belong to the stream that the reset ends: no half
 of them, a half cut short by an early ``fl_rx_first`` among them, is
 checked or counted after the reset.
 A beat with ``fl_rx_first`` high starts a new flit. The block counts beats
@@ -155,7 +155,7 @@ must both be low when ``scan_mode`` changes.
 
 A fast reset input reaches ``fl_restart`` and ``phy_retrain`` on the third
 edge of the domain's clock, through two synchronizer stages and the reset
-register, and ``fl_rx_ready`` and ``phy_tx_valid`` fall on the edge after.
+register, and ``fl_rx_ready`` and ``phy_tx_valid`` fall on the same edge.
 The input's release also reaches its domain on the third edge of the
 domain's clock, so ``fl_restart`` falls on the 19th ``clk_fl`` edge after
 the input rises. With a fast reset input changed while the clocks are

@@ -487,8 +487,8 @@ domain synchronizes both fast resets and is held in reset while either is
 asserted. While in reset, the block raises ``fl_restart`` toward the
 switch and ``phy_retrain`` toward the PHY. A fast reset input reaches
 them on the third edge of the domain's clock, and ``fl_rx_ready`` and
-``phy_tx_valid`` fall on the edge after ``fl_restart`` and ``phy_retrain``
-rise. Beats taken until ``fl_rx_ready`` falls belong to the stream that
+``phy_tx_valid`` are low from the edge on which ``fl_restart`` and
+``phy_retrain`` rise. Beats taken before that edge belong to the stream that
 the reset ends, and no half of them, a half cut short by an early first
 beat among them, gives a verdict or a count after the reset. The input's
 release also reaches its domain on the third edge of
@@ -586,13 +586,11 @@ At power-up the controller flops hold any value, as after a fall of
 ``scan_mode``: the domain's clock starts on the third or fourth edge of
 its port clock. The power-up reset therefore reaches ``fl_restart`` and
 ``phy_retrain`` by the sixth port edge and clears ``fl_rx_ready`` and
-``phy_tx_valid`` by the seventh, well inside the 16-cycle minimum
+``phy_tx_valid`` on the same edge, well inside the 16-cycle minimum
 assertion. The bench allows those three edges for the power-up reset
 only; every later reset is held to the bound of a running clock. The
 netlist simulation from the all-ones start (every controller flop at 1)
-showed this case: the clock started on the third edge and
-``fl_rx_ready`` fell on the sixth, one edge after the bench's earlier
-bound.
+runs this case, in which the clock starts on the third port edge.
 
 Register clock mux (``u_clock_mux_reg``). An ``AO22`` selects ``clk_reg``
 or ``scan_clk`` with ``scan_mode``. It has no gate and no flops, since the
@@ -671,6 +669,10 @@ Unit boundaries
 
 The RTL is split in three parts that meet at these signals, all active
 high. Every unit takes its domain's clock and a synchronous reset ``rst``.
+``ds_rx`` and ``ds_link_tx`` also take ``rst_next``, the value that
+``rst`` takes on the next edge, which clears the ``fl_rx_ready`` and
+``phy_tx_valid`` registers, so that both are low from the edge on which
+``rst`` rises.
 
 Downstream fabric side to the 68-byte retry buffer (``clk_fl``):
 
