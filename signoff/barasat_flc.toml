@@ -63,8 +63,8 @@ reason = "link-up level read in the STATUS register; in clk_lk it is a timed inp
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_reset_sync_fl.rst", "u_reset_sync_lk.restart"]
-reason = "the fast domains' reset state, read in the STATUS register"
+from = ["u_reset_sync_fl.rst", "u_reset_sync_lk.rst"]
+reason = "the fast domains' reset state, read in the STATUS register; the link side's rst and restart (phy_retrain) take the same value, and synthesis keeps them as one register, rst"
 
 [[crossing]]
 scheme = "reset"
