@@ -63,7 +63,7 @@ $(GATE_LIBS): $(GATE_VIEWS)/%: $(PLATFORM_DIR)/lib/NLDM/%
 # only the ECO; its results are dated last, and only when that stamp holds.
 # The stage recipes in this file are not hashed: a change to one of them
 # needs its results removed.
-ECO_ONLY_INPUTS := $(PROJECT_DIR)/flow/eco.tcl $(PROJECT_DIR)/flow/eco_contacts.tcl
+ECO_ONLY_INPUTS := $(PROJECT_DIR)/flow/eco.tcl $(PROJECT_DIR)/flow/eco_contacts.tcl $(PROJECT_DIR)/flow/clock_leaf.tcl
 FLOW_INPUTS := $(filter-out $(ECO_ONLY_INPUTS),$(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv $(PROJECT_DIR)/flow/*.tcl \
 	$(PROJECT_DIR)/flow/*.mk $(PROJECT_DIR)/flow/*.py $(PROJECT_DIR)/flow/sdc/*.sdc $(PROJECT_DIR)/flow/pins/*.pins)))
 FLOW_SETTINGS = DONT_USE_CELLS=$(DONT_USE_CELLS) HOLD_MODES=$(HOLD_MODES) $(foreach stage,CTS GRT,$(foreach mode,$(HOLD_MODES),HOLD_MARGIN_$(stage)_$(mode)=$(HOLD_MARGIN_$(stage)_$(mode)))) \
@@ -74,7 +74,8 @@ RECORD_STAMP = @echo "$(FLOW_INPUTS_SUM)" > $(FLOW_STAMP)
 ECO_INPUTS := $(ECO_ONLY_INPUTS) $(PROJECT_DIR)/flow/hold_fix.tcl $(PROJECT_DIR)/flow/scan_sizes.tcl \
 	$(sort $(wildcard $(PROJECT_DIR)/flow/sdc/*.sdc))
 ECO_SETTINGS = ECO_STEPS=$(ECO_STEPS) ECO_REROUTE=$(ECO_REROUTE) ECO_HOLD_MARGIN_shift=$(ECO_HOLD_MARGIN_shift) \
-	ECO_HOLD_MARGIN_func=$(ECO_HOLD_MARGIN_func) ECO_HOLD_MARGIN_capture=$(ECO_HOLD_MARGIN_capture) ECO_HOLD_TRIGGER=$(ECO_HOLD_TRIGGER)
+	ECO_HOLD_MARGIN_func=$(ECO_HOLD_MARGIN_func) ECO_HOLD_MARGIN_capture=$(ECO_HOLD_MARGIN_capture) ECO_HOLD_TRIGGER=$(ECO_HOLD_TRIGGER) \
+	ECO_CLOCK_LEAF_SLEW=$(ECO_CLOCK_LEAF_SLEW) ECO_CLOCK_NET_SLEW=$(ECO_CLOCK_NET_SLEW)
 ECO_STAMP := $(FLOW_RESULTS)/eco_inputs.sha1
 ECO_INPUTS_SUM = $$({ cat $(FLOW_INPUTS) $(ECO_INPUTS); echo '$(FLOW_SETTINGS) $(ECO_SETTINGS)'; } | sha1sum | cut -c1-40)
 
@@ -173,8 +174,10 @@ final: route
 	$(RECORD_STAMP)
 
 # Repair of the routed design in a flow variant of its own
-# One session for each mode's hold repair on the routed parasitics, then,
-# only if a repair added, resized or moved a cell, one that routes the nets
+# One session splits clock nets whose sinks see too much slew
+# (flow/clock_leaf.tcl), one for each mode repairs hold on the routed
+# parasitics, then, only if a step added, resized or moved a cell, one
+# routes the nets
 # of those cells; the flow's final report and GDS steps run on its result,
 # which is copied back beside the source as 6_eco.odb, .gds, .v, .spef and
 # .sdc. With nothing repaired, the routed design itself is copied as 6_eco.
@@ -201,6 +204,13 @@ ECO_HOLD_MARGIN_capture ?= 8
 # A mode whose worst hold on the routed parasitics is at or above the
 # trigger (ps) is not repaired (flow/mode_hold.tcl, run R12).
 ECO_HOLD_TRIGGER ?= 2
+# A clock net is split before the hold steps (flow/clock_leaf.tcl, run R19)
+# where a register clock pin's slew at the slow corner exceeds the first
+# bound (ps) or another sink's exceeds the second. Sign-off's limit is 60 ps
+# at TT at the registers; on wire-bound leaves the slow corner reads about
+# the same (R19: 153.4 ps at SS, 150.8 at TT).
+ECO_CLOCK_LEAF_SLEW ?= 55
+ECO_CLOCK_NET_SLEW ?= 200
 
 eco: $(FLOW_RESULTS)/6_eco.odb
 
@@ -209,7 +219,10 @@ $(FLOW_RESULTS)/6_eco.odb: $(FLOW_RESULTS)/6_final.odb $(ECO_ONLY_INPUTS) $(PROJ
 	mkdir -p $(ECO_RESULTS)
 	rm -f $(ECO_RESULTS)/touched.txt $(ECO_RESULTS)/blocked_pins.txt
 	touch $(ECO_RESULTS)/touched.txt
-	input=$(FLOW_RESULTS)/6_final.odb; \
+	HOLD_GATE_VIEWS=$(GATE_VIEWS) CLOCK_LEAF_INPUT=$(FLOW_RESULTS)/6_final.odb CLOCK_LEAF_PARASITICS=$(FLOW_RESULTS)/6_final.spef \
+	  CLOCK_LEAF_SLEW=$(ECO_CLOCK_LEAF_SLEW) CLOCK_NET_SLEW=$(ECO_CLOCK_NET_SLEW) CLOCK_LEAF_OUTPUT=$(ECO_RESULTS)/6_eco_clock.odb ECO_TOUCHED=$(ECO_RESULTS)/touched.txt \
+	  $(ORFS_ECO) run RUN_SCRIPT=$(PROJECT_DIR)/flow/clock_leaf.tcl RUN_LOG_NAME_STEM=6_eco_clock
+	input=$(ECO_RESULTS)/6_eco_clock.odb; \
 	for pair in $(foreach step,$(ECO_STEPS),$(step):$(ECO_HOLD_MARGIN_$(step))); do \
 	  step=$${pair%%:*}; \
 	  HOLD_GATE_VIEWS=$(GATE_VIEWS) HOLD_MODE=$$step HOLD_INPUT=$$input HOLD_PARASITICS=$(FLOW_RESULTS)/6_final.spef \
