@@ -75,7 +75,7 @@ ECO_INPUTS := $(ECO_ONLY_INPUTS) $(PROJECT_DIR)/flow/hold_fix.tcl $(PROJECT_DIR)
 	$(sort $(wildcard $(PROJECT_DIR)/flow/sdc/*.sdc))
 ECO_SETTINGS = ECO_STEPS=$(ECO_STEPS) ECO_REROUTE=$(ECO_REROUTE) ECO_HOLD_MARGIN_shift=$(ECO_HOLD_MARGIN_shift) \
 	ECO_HOLD_MARGIN_func=$(ECO_HOLD_MARGIN_func) ECO_HOLD_MARGIN_capture=$(ECO_HOLD_MARGIN_capture) ECO_HOLD_TRIGGER=$(ECO_HOLD_TRIGGER) \
-	ECO_CLOCK_LEAF_SLEW=$(ECO_CLOCK_LEAF_SLEW) ECO_CLOCK_NET_SLEW=$(ECO_CLOCK_NET_SLEW)
+	ECO_CLOCK_LEAF_SLEW=$(ECO_CLOCK_LEAF_SLEW) ECO_CLOCK_NET_SLEW=$(ECO_CLOCK_NET_SLEW) ECO_HOLD_ROUNDS=$(ECO_HOLD_ROUNDS)
 ECO_STAMP := $(FLOW_RESULTS)/eco_inputs.sha1
 ECO_INPUTS_SUM = $$({ cat $(FLOW_INPUTS) $(ECO_INPUTS); echo '$(FLOW_SETTINGS) $(ECO_SETTINGS)'; } | sha1sum | cut -c1-40)
 
@@ -211,6 +211,12 @@ ECO_HOLD_TRIGGER ?= 2
 # the same (R19: 153.4 ps at SS, 150.8 at TT).
 ECO_CLOCK_LEAF_SLEW ?= 55
 ECO_CLOCK_NET_SLEW ?= 200
+# Hold rounds: after the route, a mode and corner whose hold on the ECO's own
+# extraction is under the trigger gets another round of the hold steps on
+# that design and another route, up to this many rounds in all (run R20:
+# the clock net split moved clk_lk arrivals that the hold steps had only
+# estimated, and the route read -10.3 ps).
+ECO_HOLD_ROUNDS ?= 2
 
 eco: $(FLOW_RESULTS)/6_eco.odb
 
@@ -222,37 +228,55 @@ $(FLOW_RESULTS)/6_eco.odb: $(FLOW_RESULTS)/6_final.odb $(ECO_ONLY_INPUTS) $(PROJ
 	HOLD_GATE_VIEWS=$(GATE_VIEWS) CLOCK_LEAF_INPUT=$(FLOW_RESULTS)/6_final.odb CLOCK_LEAF_PARASITICS=$(FLOW_RESULTS)/6_final.spef \
 	  CLOCK_LEAF_SLEW=$(ECO_CLOCK_LEAF_SLEW) CLOCK_NET_SLEW=$(ECO_CLOCK_NET_SLEW) CLOCK_LEAF_OUTPUT=$(ECO_RESULTS)/6_eco_clock.odb ECO_TOUCHED=$(ECO_RESULTS)/touched.txt \
 	  $(ORFS_ECO) run RUN_SCRIPT=$(PROJECT_DIR)/flow/clock_leaf.tcl RUN_LOG_NAME_STEM=6_eco_clock
-	input=$(ECO_RESULTS)/6_eco_clock.odb; \
-	for pair in $(foreach step,$(ECO_STEPS),$(step):$(ECO_HOLD_MARGIN_$(step))); do \
-	  step=$${pair%%:*}; \
-	  HOLD_GATE_VIEWS=$(GATE_VIEWS) HOLD_MODE=$$step HOLD_INPUT=$$input HOLD_PARASITICS=$(FLOW_RESULTS)/6_final.spef \
-	    HOLD_MARGIN=$${pair#*:} HOLD_TRIGGER=$(ECO_HOLD_TRIGGER) HOLD_OUTPUT=$(ECO_RESULTS)/6_eco_$$step.odb HOLD_TOUCHED=$(ECO_RESULTS)/touched.txt \
-	    $(ORFS_ECO) run RUN_SCRIPT=$(PROJECT_DIR)/flow/mode_hold.tcl RUN_LOG_NAME_STEM=6_eco_$$step || exit 1; \
-	  input=$(ECO_RESULTS)/6_eco_$$step.odb; \
-	done; \
-	if [ ! -s $(ECO_RESULTS)/touched.txt ]; then \
-	  echo "ECO: no cell repaired, the routed design stands as 6_eco"; \
-	  for kind in gds v spef sdc odb; do cp $(FLOW_RESULTS)/6_final.$$kind $(FLOW_RESULTS)/6_eco.$$kind || exit 1; done; \
-	  echo "$(ECO_INPUTS_SUM)" > $(ECO_STAMP); \
-	  exit 0; \
-	fi; \
-	for round in 1 2 3 4 5; do \
-	  $(ECO_ENV) ECO_INPUT=$$input \
-	    $(ORFS_ECO) run RUN_SCRIPT=$(PROJECT_DIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_eco_route && break; \
-	  cp $(ECO_LOGS)/6_eco_route.log $(ECO_LOGS)/6_eco_route_round$$round.log; \
-	  grep -o 'DRT-1231\] Pin [^ ]*' $(ECO_LOGS)/6_eco_route.log | cut -d' ' -f3 \
-	    >> $(ECO_RESULTS)/blocked_pins.txt || { echo "FAIL: ECO route stopped, and not on DRT-1231"; exit 1; }; \
-	  echo "ECO route round $$round stopped on DRT-1231: $$(wc -l < $(ECO_RESULTS)/blocked_pins.txt) pins to route afresh"; \
-	  test $$round -lt 5 || { echo "FAIL: ECO route still blocked after five rounds"; exit 1; }; \
-	done; \
-	$(ORFS_ECO) do-6_report do-gds || exit 1; \
-	for step in $(ECO_STEPS); do \
-	  HOLD_GATE_VIEWS=$(GATE_VIEWS) HOLD_MODE=$$step HOLD_INPUT=$(ECO_RESULTS)/6_final.odb HOLD_PARASITICS=$(ECO_RESULTS)/6_final.spef \
-	    HOLD_REPORT_ONLY=1 $(ORFS_ECO) run RUN_SCRIPT=$(PROJECT_DIR)/flow/mode_hold.tcl RUN_LOG_NAME_STEM=6_eco_timing_$$step || exit 1; \
-	  if grep -q STA-1651 $(ECO_LOGS)/6_eco_timing_$$step.log; then \
-	    echo "FAIL: the ECO's extraction does not match its netlist in $$step (STA-1651)"; exit 1; \
+	input=$(ECO_RESULTS)/6_eco_clock.odb; parasitics=$(FLOW_RESULTS)/6_final.spef; \
+	for hold_round in $$(seq 1 $(ECO_HOLD_ROUNDS)); do \
+	  suffix=$$([ $$hold_round = 1 ] || echo _round$$hold_round); \
+	  if [ $$hold_round -gt 1 ]; then \
+	    low=$$(for step in $(ECO_STEPS); do grep 'FLW-0965' $(ECO_LOGS)/6_eco_timing_$$step.log; done \
+	      | sed -E 's/.*hold (-?[0-9.]+) ps.*/\1/' | awk -v trigger=$(ECO_HOLD_TRIGGER) '$$1 < trigger' | wc -l); \
+	    test $$low -gt 0 || break; \
+	    echo "ECO: $$low mode and corner timings under the $(ECO_HOLD_TRIGGER) ps hold trigger after the route, hold round $$hold_round"; \
+	    cp $(ECO_LOGS)/6_eco_route.log $(ECO_LOGS)/6_eco_route_hold$$((hold_round - 1)).log; \
+	    for step in $(ECO_STEPS); do cp $(ECO_LOGS)/6_eco_timing_$$step.log $(ECO_LOGS)/6_eco_timing_$${step}_hold$$((hold_round - 1)).log; done; \
+	    for kind in odb spef; do cp $(ECO_RESULTS)/6_final.$$kind $(ECO_RESULTS)/6_eco_routed$$((hold_round - 1)).$$kind || exit 1; done; \
+	    input=$(ECO_RESULTS)/6_eco_routed$$((hold_round - 1)).odb; parasitics=$(ECO_RESULTS)/6_eco_routed$$((hold_round - 1)).spef; \
+	    rm -f $(ECO_RESULTS)/touched.txt $(ECO_RESULTS)/blocked_pins.txt; touch $(ECO_RESULTS)/touched.txt; \
 	  fi; \
-	  grep 'FLW-0965' $(ECO_LOGS)/6_eco_timing_$$step.log || { echo "FAIL: no timing of $$step after the ECO"; exit 1; }; \
+	  for pair in $(foreach step,$(ECO_STEPS),$(step):$(ECO_HOLD_MARGIN_$(step))); do \
+	    step=$${pair%%:*}; \
+	    HOLD_GATE_VIEWS=$(GATE_VIEWS) HOLD_MODE=$$step HOLD_INPUT=$$input HOLD_PARASITICS=$$parasitics \
+	      HOLD_MARGIN=$${pair#*:} HOLD_TRIGGER=$(ECO_HOLD_TRIGGER) HOLD_OUTPUT=$(ECO_RESULTS)/6_eco_$$step$$suffix.odb HOLD_TOUCHED=$(ECO_RESULTS)/touched.txt \
+	      $(ORFS_ECO) run RUN_SCRIPT=$(PROJECT_DIR)/flow/mode_hold.tcl RUN_LOG_NAME_STEM=6_eco_$$step$$suffix || exit 1; \
+	    input=$(ECO_RESULTS)/6_eco_$$step$$suffix.odb; \
+	  done; \
+	  if [ ! -s $(ECO_RESULTS)/touched.txt ]; then \
+	    if [ $$hold_round = 1 ]; then \
+	      echo "ECO: no cell repaired, the routed design stands as 6_eco"; \
+	      for kind in gds v spef sdc odb; do cp $(FLOW_RESULTS)/6_final.$$kind $(FLOW_RESULTS)/6_eco.$$kind || exit 1; done; \
+	      echo "$(ECO_INPUTS_SUM)" > $(ECO_STAMP); \
+	      exit 0; \
+	    fi; \
+	    echo "FAIL: hold round $$hold_round repaired no cell, with hold under the trigger"; exit 1; \
+	  fi; \
+	  for round in 1 2 3 4 5; do \
+	    $(ECO_ENV) ECO_INPUT=$$input \
+	      $(ORFS_ECO) run RUN_SCRIPT=$(PROJECT_DIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_eco_route && break; \
+	    cp $(ECO_LOGS)/6_eco_route.log $(ECO_LOGS)/6_eco_route_round$$round.log; \
+	    grep -o 'DRT-1231\] Pin [^ ]*' $(ECO_LOGS)/6_eco_route.log | cut -d' ' -f3 \
+	      >> $(ECO_RESULTS)/blocked_pins.txt || { echo "FAIL: ECO route stopped, and not on DRT-1231"; exit 1; }; \
+	    echo "ECO route round $$round stopped on DRT-1231: $$(wc -l < $(ECO_RESULTS)/blocked_pins.txt) pins to route afresh"; \
+	    test $$round -lt 5 || { echo "FAIL: ECO route still blocked after five rounds"; exit 1; }; \
+	  done; \
+	  $(ORFS_ECO) do-6_report do-gds || exit 1; \
+	  for step in $(ECO_STEPS); do \
+	    HOLD_GATE_VIEWS=$(GATE_VIEWS) HOLD_MODE=$$step HOLD_INPUT=$(ECO_RESULTS)/6_final.odb HOLD_PARASITICS=$(ECO_RESULTS)/6_final.spef \
+	      HOLD_REPORT_ONLY=1 $(ORFS_ECO) run RUN_SCRIPT=$(PROJECT_DIR)/flow/mode_hold.tcl RUN_LOG_NAME_STEM=6_eco_timing_$$step || exit 1; \
+	    if grep -q STA-1651 $(ECO_LOGS)/6_eco_timing_$$step.log; then \
+	      echo "FAIL: the ECO's extraction does not match its netlist in $$step (STA-1651)"; exit 1; \
+	    fi; \
+	    grep 'FLW-0965' $(ECO_LOGS)/6_eco_timing_$$step.log || { echo "FAIL: no timing of $$step after the ECO"; exit 1; }; \
+	    test -z "$$suffix" || cp $(ECO_LOGS)/6_eco_timing_$$step.log $(ECO_LOGS)/6_eco_timing_$$step$$suffix.log; \
+	  done; \
 	done; \
 	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc || exit 1; \
 	for kind in gds v spef sdc odb; do cp $(ECO_RESULTS)/6_final.$$kind $(FLOW_RESULTS)/6_eco.$$kind || exit 1; done; \
