@@ -15,6 +15,14 @@ R16's. Each figure stands once, in a table or sentence with its run, so
 that a new run changes one place. Runs R05 to R17 share the outline, the
 pins and the abstract.
 
+The views and layout handed off are release 1.3's, in which
+``fl_rx_ready`` and ``phy_tx_valid`` fall one clock after ``fl_restart``
+and ``phy_retrain`` rise, so one beat can move at ``fl_rx`` and at
+``phy_tx`` in the first cycle of a fast reset. *Barasat-FLC interface*
+gives the edge of the current RTL (commit f55f394), on which both fall
+with the reset; that RTL has no signed-off layout yet (run R19 failed
+sign-off, ``runs/r19_layout.rst``).
+
 Release 1.3's event counters wrap from ``32'hFFFF_FFFF`` to 0, as
 release 1.2's do (*Barasat-FLC interface*, section "Registers"). ECO 1,
 which makes them hold at all ones until written or reset, is not released

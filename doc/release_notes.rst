@@ -1,6 +1,31 @@
 Barasat-FLC release notes
 =========================
 
+After release 1.3: the fast-reset port repair (not released)
+------------------------------------------------------------
+
+Commit f55f394 changes the RTL: ``fl_rx_ready`` and ``phy_tx_valid`` are
+low from the edge on which ``fl_restart`` and ``phy_retrain`` rise. In
+release 1.3 both were cleared by their domain's synchronous reset, which
+rises on that same edge, so they fell one edge later and one beat could
+move at ``fl_rx`` and at ``phy_tx`` in the first cycle of a fast reset,
+while the logic behind the port was in reset. The bench's ``resets`` runs
+fail release 1.3's RTL there. *Barasat-FLC interface*, sections "Fabric
+side" and "Test modes", gives the new edge.
+
+No layout of this RTL is signed off, and release 1.3's layout and views
+are the ones handed off, with the old edge. Run R19
+(``runs/r19_layout.rst``), one ``make signoff`` from a clean checkout at
+f55f394, routed the design with no violation and read ``SIGNOFF FAIL``:
+``clocks`` (150.8 ps of clock slew at TT on three leaves of the message
+queue's staging clock gate), ``ir`` (VDD 2.66%), ``crossings`` (a merged
+register's new name, given in the configuration since) and ``rebuilt``;
+the own ``clock-check`` failed with 424.7 ps from the ``clk_fl`` port.
+Run R20 (``runs/r20_eco.rst``) ran the ECO stage's new clock net split
+on R19's routed design: ``clocks`` and ``ir`` (VDD 1.97%) passed, and
+hold missed by 10.3 ps at three ``clk_lk`` endpoints, which the stage's
+second hold round is for. Neither run is a sign-off by the rule.
+
 Release 1.3
 -----------
 

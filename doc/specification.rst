@@ -828,6 +828,11 @@ ns), worst setup +17.0 ps and worst hold +2.5 ps over ``func``,
 (30). The README gives every figure with its run, and those of release
 1.2 (run R14, also signed off by the rule).
 
+The RTL since commit f55f394, where ``fl_rx_ready`` and ``phy_tx_valid``
+fall on the edge on which ``fl_restart`` and ``phy_retrain`` rise, has no
+layout signed off by that rule: run R19 laid it out and failed sign-off,
+and release 1.3's layout keeps the earlier edge, one clock later.
+
 ECO 1 (the saturating counters, level ``barasat_flc-eco1``) was made on
 release 1.2's routed design and is not signed off. Its layout steps run
 at commit 550e8be.

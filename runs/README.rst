@@ -292,3 +292,37 @@ of the fast and slow corners. Each run has its record beside this file.
      - 
      - 
      - r18_function.txt, r18_gatesim.txt
+   * - R19
+     - f55f394 (``make signoff`` from a clean checkout and an empty
+       build on 14 threads)
+     - the layout of the fast-reset port repair: every stage to a routed
+       GDS in 2 h 5 min, detailed route 0 violations in 1 h 13 min, the
+       ECO stage (no repair), picture, views; ``SIGNOFF FAIL``: crossings
+       (a merged register's name, mended in the configuration at
+       c90a9d4), clocks (150.8 ps slew at TT on three staging clock
+       leaves), ir (VDD 2.66%), rebuilt; ``clock-check`` failed (424.7 ps
+       from the port); equiv, gatesim 24 of 24 with the new resets cases,
+       faults 1 of 1 passed; not signed off
+     - +13.8 (func and capture SS)
+     - 0
+     - +5.5 (func and capture FF)
+     - 0
+     - 0 (69 windows)
+     - 51,816 synthesized, 71,984 placed; cell area 10,715 (sign-off)
+     - r19_layout.rst, r19_signoff.txt, r19_layout.png
+   * - R20
+     - 14d48eb's ECO stage on R19's build (R19's clone, working tree as
+       at 14d48eb; not a clean checkout)
+     - the clock net split (4 nets, 8 cells) and hold steps (103 cells in
+       shift), route of 284 nets with 0 violations in 52 min; sign-off
+       ``SIGNOFF FAIL``: slack (hold -10.3 ps at FF, 3 endpoints in
+       clk_lk), rebuilt; clocks (38.8 ps), ir (VDD 1.97%) and crossings
+       passed; the second hold round was killed for memory and started
+       again
+     - +7.1 (func and capture SS)
+     - 0
+     - -10.3 (every mode at FF)
+     - 0
+     - 0 (69 windows)
+     - 72,091 placed; cell area 10,724 (sign-off)
+     - r20_eco.rst, r20_signoff.txt, r20_layout.png
