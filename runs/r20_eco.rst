@@ -48,8 +48,9 @@ Net                                            Worst      Sinks to the copy
 
 The hold steps then read shift hold -0.9 ps and repaired it with 103
 cells; func (+10.0 ps) and capture (+8.8 ps) were above the trigger. The
-route of the changed nets ended with no violation in about 55 minutes
-(passes 1,431, 936, 914, then down to 0). On the ECO's own extraction the
+route of 284 nets (69 of them for kept wires on a pin on a gcell line)
+ended with no violation in 52 min 27 s, passes ending at 1,431, 936, 914,
+24, 3, 2, 2 and 0 (peak 32.9 GB). On the ECO's own extraction the
 timing step read setup +7.1 ps and hold -4.4 ps at SS and -10.3 ps at FF
 in every mode: the split moved ``clk_lk`` arrivals that the hold steps,
 before the route, had only estimated.
@@ -79,6 +80,17 @@ Sign-off
 ``equiv``, ``gatesim`` (24 of 24), ``bench``, ``faults``, ``drc``, ``lvs``
 and ``routing`` passed again.
 
+Own checks
+----------
+
+Every own check passed on R20's ``6_eco``: ``clock-check`` (``clk_fl``
+406.0 ps from the port and 326.6 ps from the controller at SS, skew 58.4
+ps; ``clk_lk`` 323.5 and 251.4 ps, skew 53.3 ps; at FF skews of 43.3 and
+43.2 ps; narrowest phase 468.9 ps), ``occ-sim``, ``xcheck``,
+``scan-sim``, ``capture-sim``, ``vt-share`` (SLVT 4.6%),
+``scan-en-check`` (838.4 ps at SS) and ``model-check`` (SS and FF within
+5 ps).
+
 Hold round
 ----------
 
@@ -89,5 +101,10 @@ result by hand, with the recipe's own commands from ``make -n``: shift
 hold read -10.3 ps and was repaired with 15 cells, after which func and
 capture read +9.7 and +8.9 ps and were left. The first try of that round
 was killed by the kernel for memory in the second pass of its route (33
-GB, beside R20's sign-off step), and it was started again alone at 04:42
-UTC. Its result is not in this record.
+GB, beside R20's sign-off step). It ran again alone from 04:42 UTC: the
+hold steps as above, then the route of 73 nets (43 of them for kept wires
+on a pin on a gcell line) with passes ending at 762, 537, 533, 6, 1, 1,
+1 and 0 violations in 39 min 29 s (peak 32.9 GB, beside a CI run at nice
+19), and the timing on the result's own extraction: setup +7.1 ps at SS,
+hold +21.5 ps at SS and +9.1 ps at FF at worst (capture), done at 05:38.
+Run R21 signs that result off (below).
