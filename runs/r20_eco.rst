@@ -107,4 +107,5 @@ on a pin on a gcell line) with passes ending at 762, 537, 533, 6, 1, 1,
 1 and 0 violations in 39 min 29 s (peak 32.9 GB, beside a CI run at nice
 19), and the timing on the result's own extraction: setup +7.1 ps at SS,
 hold +21.5 ps at SS and +9.1 ps at FF at worst (capture), done at 05:38.
-Run R21 signs that result off (below).
+Run R21, the sign-off of that result, had not ended when this record was
+written.
