@@ -15,7 +15,12 @@ R16's. Each figure stands once, in a table or sentence with its run, so
 that a new run changes one place. Runs R05 to R17 share the outline, the
 pins and the abstract.
 
-The views and layout handed off are release 1.3's, in which
+The files in ``views/`` are now run R21's, the layout of commit f55f394
+after the ECO stage, which passed every sign-off check but ``rebuilt``
+on a reused build and is not signed off by the specification's rule;
+release 1.3's views stand at commit 8c9d3a3, and the figures of this
+page are still R17's. The layout signed off and handed off is release
+1.3's, in which
 ``fl_rx_ready`` and ``phy_tx_valid`` fall one clock after ``fl_restart``
 and ``phy_retrain`` rise, so one beat can move at ``fl_rx`` and at
 ``phy_tx`` in the first cycle of a fast reset. *Barasat-FLC interface*

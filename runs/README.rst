@@ -326,3 +326,18 @@ of the fast and slow corners. Each run has its record beside this file.
      - 0 (69 windows)
      - 72,091 placed; cell area 10,724 (sign-off)
      - r20_eco.rst, r20_signoff.txt, r20_layout.png
+   * - R21
+     - R20's second hold round and sign-off on R19's build (not a clean
+       checkout; the round run by hand with the recipe's commands)
+     - hold round: 15 cells in shift, 73 nets routed with 0 violations
+       in 39 min; ``SIGNOFF FAIL`` on rebuilt alone (30 passed: slack,
+       clocks 38.8 ps, ir VDD 1.97%, crossings, equiv, gatesim 24 of 24,
+       drc, lvs), every own check passed; its views committed with the
+       record; not a sign-off by the rule
+     - +7.1 (func and capture SS)
+     - 0
+     - +9.5
+     - 0
+     - 0 (69 windows)
+     - 72,106 placed; cell area 10,725 (sign-off)
+     - r20_eco.rst, r21_signoff.txt, r21_layout.png

@@ -107,5 +107,35 @@ on a pin on a gcell line) with passes ending at 762, 537, 533, 6, 1, 1,
 1 and 0 violations in 39 min 29 s (peak 32.9 GB, beside a CI run at nice
 19), and the timing on the result's own extraction: setup +7.1 ps at SS,
 hold +21.5 ps at SS and +9.1 ps at FF at worst (capture), done at 05:38.
-Run R21, the sign-off of that result, had not ended when this record was
-written.
+R21: sign-off of the second round's result
+------------------------------------------
+
+In the same clone and build, from 05:46 UTC: ``make picture`` on
+``6_eco.gds`` (``runs/r21_layout.png``), ``make -j6 views``, ``make
+signoff-run SIGNOFF_CORES=14`` and ``make -k -j4 checks NUM_CORES=4``.
+``runs/r21_signoff.txt`` holds the sign-off output in full::
+
+    FAIL  rebuilt      1 of 7 items passed, 1 s
+    PASS  slack        54 of 54 items passed, 175 s
+    PASS  ir           2 of 2 items passed, 551 s
+    PASS  clocks       27 of 27 items passed, 872 s
+    SIGNOFF FAIL barasat_flc (not signed off): 30 passed; failed: rebuilt; not applicable: frozen, antenna, levels
+
+Every check but ``rebuilt`` passed, ``lock``, ``crossings``, ``equiv``,
+``gatesim`` (24 of 24), ``bench``, ``faults``, ``drc``, ``lvs`` and
+``routing`` among them: setup +7.1 ps and hold +9.5 ps at worst, clock
+slew 38.8 ps, VDD drop 1.97% (13.8 mV) and VSS 1.93%, power 93.72 mW in
+``func`` at TT, 72,106 cells placed without fill and taps, cell area
+10,725 um2, 632.6 mm of wire. ``rebuilt`` failed since the committed
+views were release 1.3's; R21's views are committed with this record.
+Every own check passed: ``clock-check`` (``clk_fl`` 405.8 ps from the
+port and 326.5 ps from the controller at SS, skew 58.5 ps; ``clk_lk``
+323.5 and 251.4 ps, skew 53.3 ps; at FF 43.4 and 43.2 ps; narrowest phase
+468.9 ps), ``occ-sim``, ``xcheck``, ``scan-sim``, ``capture-sim``,
+``vt-share``, ``scan-en-check`` and ``model-check``.
+
+R21 is not a sign-off by the rule: it reuses R19's build, and its second
+hold round ran by hand. One ``make signoff`` from a clean checkout of the
+commit that holds R21's views, on 14 threads, builds R19's routed design
+again if the flow repeats at a fixed thread count as R17 repeated R16,
+then the ECO stage's two rounds; that run is still to be made.
